@@ -1,0 +1,485 @@
+========================
+Havel-TIEQ specification
+========================
+
+Havel-TIEQ removes the bandwidth mismatch between the eight sub-ADCs of a
+1.2 GS/s time-interleaved converter. Each cycle of the 150 MHz sample clock
+brings one vector of eight 10-bit samples, and the block returns eight
+corrected 12-bit samples. Every phase has its own FIR filter, and an LMS loop
+adapts its taps against a slow 12-bit reference converter that samples the
+same input once every nine samples.
+
+The block is built on IHP SG13G2 with the kit's standard cells and SRAMs. A
+top level (``tieq_top``) holds four copies of one hardened partition
+(``tieq_part``, instances ``u_part0`` to ``u_part3``). Partition q owns phases
+2q and 2q+1. The ports and registers are given in the Havel-TIEQ interface
+description. This document covers the operation, the cycle timing, the
+floorplan and the clocking.
+
+Parameters and names
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``TAPS``, taps per phase
+     - 8 (accepted range 4 to 8)
+   * - Sample clock ``clk_smp``
+     - 150 MHz (6.666 ns), the converter clock divided by eight
+   * - AHB clock ``hclk``
+     - 75 MHz (13.333 ns), asynchronous to ``clk_smp``
+   * - Modes
+     - ``func``; ``shift`` with both clocks at 25 MHz (40 ns),
+       ``scan_en`` = 1 and ``test_mode`` = 1
+   * - Resets
+     - ``rst_smp_n`` (sample domain), ``hresetn`` (AHB domain), both active low
+   * - History memory
+     - four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` in each partition (16 in all)
+   * - Profile bank memory
+     - six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` at the top
+
+The kit's single-port 256x48 is withdrawn and is used nowhere. The macro list
+of the build is made from the installed kit by ``scripts/macro_list.py``, which
+leaves that shape out, and ``scripts/check_withdrawn.py`` fails the build if it
+appears in a netlist, a macro list or a GDS.
+
+Number formats
+==============
+
+Samples and taps are two's complement. A lane sample ``x`` has 10 bits. A tap
+``h`` has 12 bits with 10 fractional bits, so 1.0 is 1024 and the range is
+-2.0 to +1.999. Each tap is the upper 12 bits (23 to 12) of a 24-bit
+accumulator, wired to the multipliers with no copy between them. The corrected
+sample ``y`` and the reference sample ``r`` have 12 bits and the same scale:
+a sub-ADC code ``x`` corresponds to the reference code ``4x``.
+
+Operation
+=========
+
+Sample s of the stream is lane s mod 8 of vector s div 8. Lane i of
+``lane_data`` carries bits 10i+9 to 10i, and phase i of ``out_data`` bits
+12i+11 to 12i.
+
+Correction
+----------
+
+Let ``lo = (TAPS-1) div 2`` (3 for TAPS = 8). The filter of phase p, for the
+sample s = 8n + p of vector n, is
+
+.. code-block:: text
+
+   sum = x[s-lo]*h[p][0] + x[s-lo+1]*h[p][1] + ... + x[s-lo+TAPS-1]*h[p][TAPS-1]
+   y   = saturate12((sum + 128) >>> 8)
+
+where ``>>>`` is an arithmetic shift and ``saturate12`` limits to -2048 and
+2047. For TAPS = 8 the window spans samples s-3 to s+4, so phase 7 needs the
+next vector and phase 0 the previous one. The two phases of partition q use
+the TAPS+1 samples 8n+2q-lo to 8n+2q+1-lo+TAPS-1, which the window unit picks
+by ``part_id`` from the previous, present and next vector.
+
+After reset every accumulator of tap ``lo`` holds 0x400000 (tap 1.0) and every
+other accumulator 0, so ``out_data`` carries ``4x`` for each lane until the
+taps change.
+
+Reference instants
+------------------
+
+The reference converter samples every ninth sample. Because 9 = 8 + 1, the
+instants step one lane per vector, and a frame of nine vectors holds eight
+instants, one on each lane, and one vector without an instant. We number the
+vectors of a frame by their slot 0 to 8. The instant of slot v (v < 8) is on
+lane v, and slot 8 is empty.
+
+The reference sample of the instant in vector n, on lane l, is presented with
+``ref_valid`` in cycle
+
+.. code-block:: text
+
+   n + REF_LATENCY + (1 if REF_PHASE != 0 and l >= REF_PHASE else 0)
+
+where the cycle of vector n is the one in which ``lane_data`` carries it.
+REF_LATENCY and REF_PHASE are fields of the register REF_CFG. REF_PHASE is the
+lane of the first reference sample after the gap in ``ref_valid``. It covers a
+reference converter whose conversion delay is not a whole number of vectors: a
+delay of 8N+d samples (d = 0 to 7) gives REF_LATENCY = N and
+REF_PHASE = (8-d) mod 8. For example d = 3 puts the gap between lanes 4 and 5,
+and REF_PHASE = 5.
+
+So ``ref_valid`` is low in exactly one cycle of nine. We call that cycle the
+gap. With REF_PHASE = 0 the gap comes after lane 7, otherwise after lane
+REF_PHASE-1.
+
+Lock
+----
+
+The scheduler keeps a slot counter (mod 9) on the reference side, and locks it
+to the gap. It needs no offset register and locks again after any reset.
+
+- While unlocked, each cycle with ``ref_valid`` low is a gap candidate. Lock
+  is declared in the cycle after a gap that follows the previous gap by
+  exactly nine cycles, with ``ref_valid`` high in all eight cycles between.
+- While locked, ``ref_valid`` high in the gap's slot, or low in any other
+  slot, drops lock from the next cycle. The first sets STATUS.GAP_ERR, the
+  second STATUS.MISS_ERR, and both count in LOCK_LOSS.
+- A write to REF_CFG drops lock in the cycle in which it takes effect, sets
+  STATUS.CFG_RELOCK and counts in LOCK_LOSS.
+- After lock is dropped the detector starts afresh: the cycle that dropped it
+  is not a gap candidate.
+
+On lock, the write side starts. With the gap in cycle g, the vector in cycle
+g+1 (the first cycle of lock) is in slot (REF_PHASE + REF_LATENCY + b) mod 9
+of frame 0, where b is 1 for a nonzero REF_PHASE and 0 otherwise, and the
+write side's slot and frame counters (mod 9 and mod 2048) run on from there.
+The write side stores an instant for every vector from cycle g+1 on, while
+lock holds. The epoch of an entry is the one in force in the vector's cycle.
+
+History
+-------
+
+Each partition holds its instants in four two-port macros, used as one
+256 x 128 memory. The entry address is 2 x (frame mod 128) + phase bit, and
+the upper four bits of the frame counter are the entry's tag. Port A writes
+the instant's window (TAPS samples of 10 bits, the samples s-lo to
+s-lo+TAPS-1 that its filter used) with the tag and epoch into macros 0 to 2
+when the window is formed, and the instant's corrected sample with the same
+tag and epoch into macro 3 when the filter delivers it, at the same address.
+Port B reads the whole entry on a hit.
+
+Reference hits
+--------------
+
+The read side of the scheduler runs its frame counter REF_LATENCY cycles
+behind the write side (REF_LATENCY+1 for lanes at or above a nonzero
+REF_PHASE), so that each hit finds its instant's partition, phase, address and
+tag without a search. A hit is a cycle with ``ref_valid`` high outside the
+gap.
+
+The read side is armed from cycle X + REF_LATENCY + 1, where X is the later
+of two cycles: the first cycle of lock, and the first cycle after the hold of
+the latest profile load. A hit is
+issued to its partition when, in the cycle it is captured, the scheduler is
+locked and armed and no hold is in force. While locked and held, a hit is not
+issued and counts in HOLD_SKIPS. Before lock and arming, hits are neither
+issued nor counted.
+
+The arming delay after each load means that no hit can pair with an instant
+that was filtered before the latest load, however many loads follow each other
+within REF_LATENCY. The epoch bit and the tag still guard each entry: a hit
+whose stored tag or epoch (in either half of the entry) differs from what the
+read side expects is skipped, does not change a tap and counts in
+MISMATCH_SKIPS. The epoch flips at the end of every load.
+
+REF_LATENCY range
+-----------------
+
+A read must follow both writes of its entry and come before the entry is
+written again. Counted from the cycle n of the instant's vector (see the cycle
+tables below), port A writes the window at edge n+5 and the corrected sample
+at edge n+9. A hit captured in cycle c samples port B's address at edge c+3.
+The earliest hit comes at c = n + REF_LATENCY, so REF_LATENCY >= 7. The same
+address is written again by the vector 128 frames (1152 vectors) later, at edge
+n+1157, and the latest hit comes at c = n + REF_LATENCY + 1, so
+REF_LATENCY <= 1152. The register keeps one cycle of margin at the bottom
+and two at the top: a write to REF_LATENCY is clamped to 8 to 1150, and the
+register reads back the clamped value.
+
+LMS
+---
+
+On an issued hit the partition forms e = r - y from the reference sample and
+the stored corrected sample (13 bits), multiplies e by each stored window
+sample x[k] (23 bits), and steps the accumulator of tap k of the hit's phase
+by
+
+.. code-block:: text
+
+   step = sign(e*x[k]) * ((|e*x[k]| + half) >> MU_SHIFT),   half = 2^(MU_SHIFT-1), or 0 when MU_SHIFT = 0
+
+saturating at the 24-bit limits. The rounding is symmetric about zero, so a
+zero-mean product gives a zero-mean step: with MU_SHIFT = 8 and products of
++1 and -1, every step is 0, and the taps stay where they are on a quiet input.
+A plain arithmetic shift would turn -1 into -1 and +1 into 0 and drive the
+taps to their negative limits.
+
+The accumulators only change while CTRL.ADAPT_EN is 1. With ADAPT_EN = 0 hits
+are still issued, and their errors still reach the error monitor. A hit uses
+the ADAPT_EN and MU_SHIFT values of CTRL that are in force in the cycle after
+it is captured, which the partition samples together with the hit.
+
+A partition takes at most one update a cycle, and its two phases never update
+in the same cycle. The next update of a phase comes nine cycles after the
+previous one, so the read-modify-write of the accumulators needs no bypass.
+
+Profile bank
+------------
+
+The profile bank holds 32 temperature bins by eight phases. A word holds the
+TAPS accumulators of one phase, tap k in bits 24k+23 to 24k (192 bits, the
+bits above 24 x TAPS are written as 0 and ignored), at address bin x 8 +
+phase. Six single-port 256x32 macros hold it, macro m holding bits 32m+31 to
+32m of every word. Over AHB each 32-bit slice is one word of the address map,
+written and read alone.
+
+The sequencer runs one operation at a time: a profile load, a profile store, a
+coefficient read, or a bank word access from AHB. A load, a store and a
+coefficient read first hold adaptation and wait eight cycles, so that every
+update in flight has been written. Counted from the cycle T in which the
+operation is taken (T is defined in the interface description):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Hold in force
+     - Steps
+   * - Load of bin b
+     - cycles T to T+19
+     - bank read requests for phases 0 to 7 in cycles T+8 to T+15; phase k's
+       accumulators written at edge T+12+k; epoch flips and read side is
+       rearmed at edge T+20
+   * - Store to bin b
+     - cycles T to T+15+8 x TAPS
+     - one coefficient readout a cycle, phase by phase and tap by tap, from
+       cycle T+8; each phase's word written when complete
+   * - Coefficient read
+     - cycles T to T+15
+     - one readout in cycle T+8
+   * - Bank word read or write
+     - none
+     - one macro access
+
+Hits captured while the hold is in force are skipped and counted. The hold of
+a load ends with the last accumulator write, and the arming delay then keeps
+the read side off until every hit pairs with an instant filtered with the new
+taps. A store and a coefficient read change no tap, so they do not rearm.
+
+Error monitor
+-------------
+
+Each issued hit that is not skipped returns its error e with its phase to the
+top. One squarer serves all phases, since at most one hit arrives a cycle. For
+each phase the monitor sums e x e over 2^W errors (W = CTRL.MSE_WLOG2), then
+latches the sum divided by 2^W (truncated, 24 bits) into MSE[phase] and starts
+the next window. A write to CTRL clears the running sums and counts; the MSE
+registers keep their values.
+
+Cycle timing
+============
+
+Cycle numbers count clk_smp edges. "Edge k" is the rising edge that starts
+cycle k, so a register loaded at edge k holds its value in cycle k. Vector n
+is sampled at the pins at edge n.
+
+Lane to output
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - n
+     - top, north pins
+     - lane capture register
+   * - n+1
+     - partition input
+     - input register
+   * - n+2
+     - partition
+     - vector delay: vectors n-1, n and n+1 are present
+   * - n+3
+     - window
+     - window register; the filter reads the taps present in this cycle
+   * - n+4
+     - fir
+     - products
+   * - n+5
+     - fir
+     - adder tree, first stage
+   * - n+6
+     - fir
+     - adder tree, second stage
+   * - n+7
+     - fir
+     - rounding and saturation, partition output register
+   * - n+8
+     - top, south pins
+     - output register: ``out_data`` holds vector n in cycle n+8
+
+The lane-to-output latency is 8 cycles. The history writes of the instant in
+vector n come at edge n+5 (window) and edge n+9 (corrected sample).
+
+Adaptation loop
+---------------
+
+From the cycle c in which ``ref_valid`` is sampled at the pin to the cycle in
+which the filter uses the new taps. The limit is 11 and the design takes 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - c
+     - top, north pins
+     - capture
+   * - c+1
+     - top, scheduler
+     - pair with the instant; register partition, phase, address, tag and epoch
+   * - c+2
+     - partition input
+     - register; the address reaches port B before the next edge
+   * - c+3
+     - history
+     - port B samples the address
+   * - c+4
+     - history channel
+     - read data registered at the macro pins
+   * - c+5
+     - lms
+     - error e = r - y; tag and epoch compared
+   * - c+6, c+7
+     - lms
+     - product e*x[k] and rounded shift, two stages
+   * - c+8
+     - lms
+     - accumulator written; the filter uses the new tap in cycle c+8
+
+So the first output sample that uses the new taps of a hit captured in cycle c
+is that of vector c+5, seen on ``out_data`` in cycle c+13. The testbench takes
+the loop figure as (first cycle in which ``out_data`` shows the change) - 5 - c.
+The error of the hit reaches the top's return register in cycle c+7.
+
+Profile load
+------------
+
+From the read request to data at a partition boundary. The limit is 5 and the
+design takes 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - R
+     - bank
+     - read request register; its outputs drive the macros' address and enable
+   * - R+1
+     - bank
+     - macros sample the address
+   * - R+2
+     - bank channel
+     - read data registered at the macro pins
+   * - R+3
+     - partition input
+     - registered inside the boundary, after up to 3.7 mm of buffered wire
+       in the south band
+   * - R+4
+     - lms
+     - the phase's accumulators written; the filter uses them in cycle R+4
+
+The read request of phase k is R = T+8+k. The first output sample that uses
+the loaded taps of phase k is that of vector R+1, seen on ``out_data`` in
+cycle R+9. The testbench takes the load figure as (first cycle in which
+``out_data`` shows the loaded taps of phase 0) - 6 - (T+8), with T derived
+from the AHB transfer as the interface description states.
+
+Clocks, reset and test
+======================
+
+clk_smp and rst_smp_n enter at the middle of the north edge. A clock trunk
+along the north band feeds each partition's clock pin, the hub and both bands.
+The top's tree balances the partitions' insertion delay, which their timing
+views give. hclk serves only the west end.
+
+Crossings use ``tieq_sync``, and data crosses only while held, qualified by a
+synchronized request or acknowledge (see the AHB handshake in the interface
+description). The sample domain's reset state reaches the AHB side through
+``tieq_sync``.
+
+Sample-domain reset
+-------------------
+
+``rst_smp_n`` may be asserted and released at any time. Its synchronizer
+(``tieq_reset_sync``, in the hub) synchronizes both edges, so that the macros'
+inputs and the clock-gate enables change only after clk_smp edges: an
+asynchronous clear could change a macro's address inside its hold window, or
+give it a runt clock, and damage the profile bank. The internal reset follows
+the pin at the second clk_smp edge after each change (edge e2). The top's
+logic is reset from edge e2, and each partition one edge later, from a
+register beside it. ``test_mode`` bypasses the synchronizer.
+
+While the sample domain is in reset, ``out_valid`` is low, lanes and reference
+are ignored, and AHB accesses to the sample domain end with ERROR. The reset
+clears lock, arming, holds, counters, flags, the error monitor and the
+sequencer, restores the identity filter and sets CTRL and REF_CFG to their
+reset values. The profile bank keeps its contents. After release, ``out_valid``
+is high from cycle e2+9, where e2 is the second edge after the release, and
+stays high.
+
+``rst_smp_n`` must be held low for at least 8 clk_smp cycles (53 ns), with
+clk_smp running. That covers the two synchronizer stages, the partition's
+reset register, and three hclk cycles for the AHB side to see the reset and
+end a transfer in flight.
+
+AHB reset
+---------
+
+``hresetn`` is asserted asynchronously and released in step with hclk by the
+system, as AMBA expects, so it needs no synchronizer and its release is timed
+like any AHB input. Under ``hresetn`` alone the data path runs on with its
+present settings, and the sample domain finishes or drops a request in flight
+by the handshake rules. ``hresetn`` must be held low for at least 2 hclk
+cycles, so that the sample side sees the request fall.
+
+Clock gates
+-----------
+
+Clock gates (``tieq_clock_gate``, with ``scan_en`` as test enable) stop the
+LMS engine of each partition when no update, load or readout is in flight, and
+the profile bank (its macros' clocks and registers) when it is idle.
+
+Scan
+----
+
+Full scan, with chains of at most 1,500 flops, each in one clock domain, and
+none ending on a synchronizer's first stage. Each partition has three chains
+(``scan_in[2:0]``, ``scan_out[2:0]``), each on its own top-level port: chain c
+of ``u_partq`` is ``scan_in[3q+c]``. The top's own chains are
+``scan_in[14:12]`` (clk_smp) and ``scan_in[15]`` (hclk). The scan ports stand
+in the RTL with the outputs tied low, and the chains are stitched by location
+after global placement.
+
+Partition port budgets
+======================
+
+Every partition input goes to a register before any logic and every output
+comes from a register, so the two levels are timed apart. The longest wire
+between a partition pin and its top register is the south band's profile
+path, about 3.7 mm of buffered wire (est. 2.7 ns at the slow corner). The
+budgets, counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+   * - all data inputs and outputs
+     - 3.5 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 1.0 ns
+     - 1.0 ns
+   * - every port in ``shift``
+     - 10 ns
+     - 10 ns
+
+The input budget leaves the partition 3.0 ns from its pin to its input
+register, and the output budget leaves the top 2.5 ns of wire after a
+register's clock-to-output. Every minimum is 0.
