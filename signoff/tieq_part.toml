@@ -1,0 +1,49 @@
+# Havel-TIEQ partition: sign-off configuration
+include = "signoff/tieq_part.limits.toml"
+design = "designs/tieq_part.json"
+
+[files]
+synth = "build/synth/tieq_part/synth.v"
+def = "build/flow/tieq_part/final.def"
+gds = "build/flow/tieq_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tieq_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tieq_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Partition port budgets, from the specification's Partition port budgets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

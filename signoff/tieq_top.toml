@@ -1,0 +1,34 @@
+# Havel-TIEQ top level: sign-off configuration
+include = "signoff/tieq_top.limits.toml"
+design = "designs/tieq_top.json"
+
+[files]
+synth = "build/synth/tieq_top/synth.v"
+def = "build/flow/tieq_top/final.def"
+gds = "build/flow/tieq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tieq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tieq_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tieq_part"
+lef = "build/flow/tieq_part/tieq_part.lef"
+gds = "build/flow/tieq_part/final.gds"
+lib = { slow = "build/flow/tieq_part/tieq_part_slow.lib", typical = "build/flow/tieq_part/tieq_part_typ.lib", fast = "build/flow/tieq_part/tieq_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
