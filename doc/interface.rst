@@ -184,7 +184,9 @@ signal at the partition's pin.
 
 A readout request in cycle k returns on ``ret_*`` in cycle k+2. An issued hit
 returns its error or skip in cycle c+6 (the top registers it in cycle c+7).
-At most one partition drives ``ret_valid`` in a cycle.
+At most one partition drives ``ret_valid`` in a cycle, and ``ret_kind``,
+``ret_phase`` and ``ret_data`` are 0 while ``ret_valid`` is low, so the top
+can merge two partitions' return buses with an OR.
 
 Address map
 ===========
@@ -226,7 +228,7 @@ served.
      - RO, W1C
      - smp
      - 0
-     - bit 0 LOCKED, bit 1 ARMED, bit 2 BUSY (sequencer running), bit 3 HELD
+     - bit 0 LOCKED, bit 1 ARMED, bit 2 BUSY (a load, store or coefficient read is running), bit 3 HELD
        (a hold is in force), bit 4 EPOCH; sticky flags, cleared by writing 1:
        bit 8 GAP_ERR, bit 9 MISS_ERR, bit 10 CFG_RELOCK
    * - 0x0010

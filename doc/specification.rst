@@ -123,7 +123,8 @@ to the gap. It needs no offset register and locks again after any reset.
 - While locked, ``ref_valid`` high in the gap's slot, or low in any other
   slot, drops lock from the next cycle. The first sets STATUS.GAP_ERR, the
   second STATUS.MISS_ERR, and both count in LOCK_LOSS.
-- A write to REF_CFG drops lock in the cycle in which it takes effect, sets
+- A write to REF_CFG restarts the detector in the cycle in which it takes
+  effect. If the block was locked, the write drops lock, sets
   STATUS.CFG_RELOCK and counts in LOCK_LOSS.
 - After lock is dropped the detector starts afresh: the cycle that dropped it
   is not a gap candidate.
@@ -160,8 +161,8 @@ The read side is armed from cycle X + REF_LATENCY + 1, where X is the later
 of two cycles: the first cycle of lock, and the first cycle after the hold of
 the latest profile load. A hit is
 issued to its partition when, in the cycle it is captured, the scheduler is
-locked and armed and no hold is in force. While locked and held, a hit is not
-issued and counts in HOLD_SKIPS. Before lock and arming, hits are neither
+locked and armed and no hold is in force. While locked, armed and held, a hit is
+not issued and counts in HOLD_SKIPS. Before lock and arming, hits are neither
 issued nor counted.
 
 The arming delay after each load means that no hit can pair with an instant
@@ -262,8 +263,10 @@ Each issued hit that is not skipped returns its error e with its phase to the
 top. One squarer serves all phases, since at most one hit arrives a cycle. For
 each phase the monitor sums e x e over 2^W errors (W = CTRL.MSE_WLOG2), then
 latches the sum divided by 2^W (truncated, 24 bits) into MSE[phase] and starts
-the next window. A write to CTRL clears the running sums and counts; the MSE
-registers keep their values.
+the next window. A write to CTRL clears the running sums and counts, and the
+MSE registers keep their values. An error counts in the new windows if it
+reaches the top's return register (cycle c+7) in or after the cycle in which
+the write takes effect.
 
 Cycle timing
 ============

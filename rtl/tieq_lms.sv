@@ -310,7 +310,9 @@ module tieq_lms
   end
 
   // Return register
-  // A hit has the bus, since readouts only run while hits are held off.
+  // A hit has the bus, since readouts only run while hits are held off. The
+  // fields are cleared while idle, because the top ORs the buses of two
+  // partitions.
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       ret_valid <= 1'b0;
@@ -327,6 +329,10 @@ module tieq_lms
         ret_kind  <= KIND_COEFFICIENT;
         ret_phase <= readout_phase;
         ret_data  <= readout_value;
+      end else begin
+        ret_kind  <= KIND_ERROR;
+        ret_phase <= 1'b0;
+        ret_data  <= '0;
       end
     end
   end
