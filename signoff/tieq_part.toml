@@ -10,10 +10,12 @@ gds = "build/flow/tieq_part/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tieq_part.sdc"]
+vars = { TIEQ_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tieq_part_shift.sdc"]
+sdc = ["constraints/tieq_part.sdc"]
+vars = { TIEQ_MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
