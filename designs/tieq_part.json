@@ -40,7 +40,9 @@
       "model/tieq_model.sv",
       "tb/tieq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",

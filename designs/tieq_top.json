@@ -52,11 +52,24 @@
       "model/tieq_model.sv",
       "tb/tieq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_smp",
+      "+test=reset_ahb",
+      "+test=relock",
+      "+test=latency",
+      "+test=loads",
+      "+test=phases",
+      "+test=rounding",
+      "+test=monitor",
+      "+test=reset_ahb +seed=2",
+      "+test=loads +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

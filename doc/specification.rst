@@ -421,9 +421,11 @@ While the sample domain is in reset, ``out_valid`` is low, lanes and reference
 are ignored, and AHB accesses to the sample domain end with ERROR. The reset
 clears lock, arming, holds, counters, flags, the error monitor and the
 sequencer, restores the identity filter and sets CTRL and REF_CFG to their
-reset values. The profile bank keeps its contents. After release, ``out_valid``
-is high from cycle e2+9, where e2 is the second edge after the release, and
-stays high.
+reset values. The profile bank keeps its contents. After release, the first
+vector and the first reference sample taken are those sampled at edge e2+1,
+where e2 is the second edge after the release, so ``out_valid`` is high from
+cycle e2+9 and stays high, and the lock detector's first gap candidate is
+cycle e2+1.
 
 ``rst_smp_n`` must be held low for at least 8 clk_smp cycles (53 ns), with
 clk_smp running. That covers the two synchronizer stages, the partition's

@@ -51,7 +51,9 @@ module tieq_ref_sched (
   // Count value meaning "no gap candidate yet"
   localparam logic [3:0] CANDIDATE_NONE = 4'd9;
 
-  // Count value that keeps the current cycle from being a candidate
+  // Count value that keeps the current cycle from being a candidate. Reset
+  // loads it too, because the capture register still holds its reset value
+  // in the first cycle after release.
   localparam logic [3:0] CANDIDATE_SKIP = 4'd10;
 
   logic [3:0]  gap_count;
@@ -132,7 +134,7 @@ module tieq_ref_sched (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_count <= CANDIDATE_NONE;
+      gap_count <= CANDIDATE_SKIP;
     end else if (cfg_write) begin
       gap_count <= CANDIDATE_SKIP;
     end else if (locked || gap_count == CANDIDATE_SKIP) begin
