@@ -128,3 +128,8 @@ check-withdrawn-selftest:
 
 # Layout
 -include flow/flow.mk
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

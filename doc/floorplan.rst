@@ -1,0 +1,407 @@
+=====================
+Havel-TIEQ floorplan
+=====================
+
+Havel-TIEQ is laid out as a 5:1 strip between the sub-ADC array on its north
+side and the JESD204C transport on its south side. From west to east the strip
+holds the west end, partitions P0 and P1, the hub, and partitions P2 and P3. A
+north band and a south band run the full length above and below the
+partitions and the hub. Every partition is the same hardened layout of
+``tieq_part``, placed unrotated. This document derives the sizes of both
+levels, and describes the macro placement, the power grid, the pins and the
+scan chains. The scripts that build it are in ``flow/``, and
+``scripts/check_floorplan.tcl`` holds every placed level to the rules given
+here.
+
+All sizes are in micrometres. Rows are 3.78 um high and sites 0.48 um wide,
+so every outline and macro position below is a whole number of sites in x and
+of rows (or of the 0.42 um track pitch) in y.
+
+Partition
+=========
+
+Outline
+-------
+
+The partition starts at 62% utilization of the area outside its macros and
+their halos, which is the area of its rows. The first synthesis of the RTL
+gave 21,693 cells with 2,307 registers and 299,940 um2 of standard cells,
+besides 385,066 um2 in the four memories. So the rows must cover
+299,940 / 0.62 = 483,774 um2.
+
+The macros, their 5 um halos and the gaps between them take 420,179 um2 of
+the core, of which 385,067 um2 are the memories themselves. The core
+therefore needs about 904,000 um2. Its height follows from the strip (see
+below), which gives 222 rows (839.16 um) and a width of 2,245 sites
+(1077.60 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 1087.20 x 846.72
+   * - Core
+     - 1077.60 x 839.16, inset 4.80 in x and 3.78 in y
+   * - Row area (outside macros and halos)
+     - 484,109 um2
+   * - Start utilization (synthesized cells over rows)
+     - 62.0%
+   * - Utilization after scan, ties and repair at placement
+     - 74% (at most 80% allowed by the floorplan check)
+
+The check holds the start utilization between 60% and 64%. A new synthesis
+whose area moves it outside that range needs a new outline.
+
+History macros
+--------------
+
+The four two-port 256x32 macros (702.83 x 136.97, pins on the bottom edge,
+supply pins upright on Metal4) stand in one column against the west and south
+core edges. They form two pairs. In each pair an MX macro lies under an R0
+macro, so that the two rows of pins face each other across a register
+channel. The channel's east end opens to the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (found by query, in name order)
+     - Orientation
+     - Lower left
+   * - ``u_history.g_window_macro[0]``
+     - MX
+     - 4.80, 3.78
+   * - ``u_history.g_window_macro[1]``
+     - R0
+     - 4.80, 180.75
+   * - ``u_history.g_window_macro[2]``
+     - MX
+     - 4.80, 327.72
+   * - ``u_history.u_sample_sram``
+     - R0
+     - 4.80, 504.69
+
+The register channel is 40 um wide, of which 30 um hold rows once the halos
+are cut away. The backs of the two pairs stand 10 um apart, all of it halo.
+The column is 702.83 um wide and 637.88 um high. The 201 um above it and the
+375 um east of it hold the logic. The window and filter go to the east column
+near the north edge, under the lane pins, and the LMS between the channels'
+east ends and the filter. Macros keep R0 or MX only, because turning them
+would also turn their gates.
+
+The memories give their read data 5.5 ns after the clock at the slow corner,
+against a 6.666 ns period, so every register that takes a read output is
+moved to the front of its pin after global placement, and the detailed placer
+then sets it into the nearest channel row. In the first placement these
+registers were pulled toward their loads and the read paths failed by
+0.36 ns.
+
+Pins
+----
+
+The partition routes signals on Metal1 to Metal5 only, and Metal5 runs east
+and west, so the pins stand on the north and south edges on Metal4. Each
+group is spread evenly over a stretch of its edge, in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch (share of the width)
+     - Ports
+   * - north
+     - 0.02 to 0.08
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``part_id``
+   * - north
+     - 0.08 to 0.12
+     - ``rst_smp_n``
+   * - north
+     - 0.12 to 0.36
+     - ``hist_*``, ``ref_*``
+   * - north
+     - 0.36 to 0.44
+     - ``cfg_*``
+   * - north
+     - 0.49 to 0.51
+     - ``clk_smp``
+   * - north
+     - 0.62 to 0.98
+     - ``lane_data``
+   * - south
+     - 0.69 to 0.91
+     - ``prof_*``, ``coef_*``
+   * - south
+     - 0.91 to 0.945
+     - ``ret_*``
+   * - south
+     - 0.945 to 0.99
+     - ``out_data``
+
+The south pins start east of the history column (at 0.65 of the width), so
+none of them sits behind a macro. Scan stands on the north edge rather than
+the west edge, because at the top the partition's west edge faces a 30 um
+channel or the west end, while the scan wires run in the north band.
+
+Power grid
+----------
+
+The partition's grid uses Metal1 and TopMetal1, with Metal5 over the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - Metal1
+     - 0.44 um rails on every row
+     - cell supply
+   * - TopMetal1
+     - 3.0 um straps, north to south, 60 um pitch, offset 15 um
+     - the partition's supply pins, joined to the rails by via stacks
+   * - Metal5
+     - 2.0 um straps, east to west, 25 um pitch over each memory
+     - cross the memories' Metal4 supply pins and join TopMetal1
+
+The core has no Metal5 straps. The rails reach TopMetal1 through via stacks,
+and leaving Metal5 free keeps the partition's only upper east-west signal
+layer for routing. The memory straps run over the macros, where the memories
+block Metal1 to Metal4 anyway. VDDARRAY! joins VDD by global connection. The
+IR-drop share inside the partition is 1.2%, and it has not been analysed yet.
+
+Scan
+----
+
+The registers are swapped for their scan flops after the floorplan and before
+the grid (``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1`` and so on), with
+``scan_en`` on every scan enable. After a first global placement the flops are
+ordered along a serpentine of 37.8 um bands, from south to north, and cut into
+three chains of nearly equal length. The detailed placement then runs with
+the chain wires in place, and the resizer builds the buffer tree of
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_smp``
+     - 769
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_smp``
+     - 769
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk_smp``
+     - 769
+
+The gated LMS registers share the chains with the others, since they are on
+the same clock and ``scan_en`` holds their gate open in shift.
+
+Top level
+=========
+
+Strip
+-----
+
+The strip's height is the partition's height plus the two bands, and its
+length is five times its height:
+
+.. code-block:: text
+
+   H = 846.72 + 109.62 + 151.20 = 1107.54   (293 rows)
+   L = 5 x H = 5537.76
+
+Along the length the core (4.80 in from each end) holds, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - From
+     - Width
+   * - west end
+     - 4.80
+     - 125.76
+   * - P0
+     - 130.56
+     - 1087.20
+   * - channel
+     - 1217.76
+     - 29.76
+   * - P1
+     - 1247.52
+     - 1087.20
+   * - hub
+     - 2334.72
+     - 994.08
+   * - P2
+     - 3328.80
+     - 1087.20
+   * - channel
+     - 4416.00
+     - 29.76
+   * - P3
+     - 4445.76
+     - 1087.20
+
+The partition outline and the strip were solved together. With the
+partition's core area fixed at about 904,000 um2, a taller partition is
+narrower and makes the strip longer, which widens the hub. The hub must hold
+the profile bank's two columns (2 x 416.64 um) with room beside them for the
+wires that leave the bank. A hub of 880 um left only 47 um in all beside and
+between the columns and overflowed badly at global route, so the partition was made 222 rows high,
+which gives the 994 um hub above.
+
+Bands
+-----
+
+Partitions close Metal1 to Metal5 and TopMetal1 over their whole area, and
+TopMetal2 carries power, so every east-west wire of the top runs in a band,
+on Metal3 or Metal5. Both have a 0.42 um pitch, so a band offers 4.76 tracks
+per um, and we hold its wires to half of that, 2.38 wires per um.
+
+The wires were counted at the two cuts beside the hub on the placed top, by
+``flow/scripts/band_wires.tcl`` (target ``route-estimate-top``). A net crosses
+a cut when it has pins on both sides, and it is counted in the north band when
+the mean height of its pins lies above the middle of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Wires west of the hub
+     - Wires east of the hub
+     - Height
+     - Half the tracks
+   * - north
+     - 163
+     - 143
+     - 109.62
+     - 261
+   * - south
+     - 369
+     - 278
+     - 151.20
+     - 360
+
+The north band carries the lane bus each way, the reference, history and
+settings buses, the AHB handshake bundle from the west end to the hub, the
+clock trunk, resets and scan. The south band carries the profile bus each
+way, the partitions' outputs toward the middle of the south edge and the
+shared return bus of each side. West of the hub the south band is 2.5% over
+its half-track budget by this count (369 wires against 360), and would need
+155 um. The count puts every AHB wire whose pins lie low on the west edge in
+the south band, so it is somewhat high, but the south band has no margin
+left. The top's global route shows no overflow in either band (see the run
+table).
+
+Partitions and profile bank
+---------------------------
+
+The four partitions stand unrotated on top of the south band, at the x
+positions above, with 29.76 um channels between P0 and P1 and between P2 and
+P3 (at most 30 um allowed).
+
+The six single-port 256x32 macros (416.64 x 118.78) of the profile bank stand
+in the hub in two columns of three, unrotated. The lowest row is R0, with its
+pins facing the south band across a 30 um register channel, where the profile
+bus leaves for the partitions. The upper two rows face each other across a
+40 um register channel, MX under R0, and the backs of the lower two rows stand
+10 um apart. The columns are centred in the hub with 60 um between them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch (share of the length or height)
+     - Ports
+   * - north
+     - 0.455 to 0.495
+     - ``lane_data``
+   * - north
+     - 0.497 to 0.503
+     - ``rst_smp_n``, ``clk_smp``
+   * - north
+     - 0.505 to 0.515
+     - ``ref_data``, ``ref_valid``
+   * - south
+     - 0.46 to 0.54
+     - ``out_data``, ``out_valid``
+   * - west
+     - 0.10 to 0.60
+     - AHB-Lite data, address, control and responses
+   * - west
+     - 0.62 to 0.66
+     - ``hresetn``, ``hclk``
+   * - west
+     - 0.70 to 0.95
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+North and south pins are on Metal4, west pins on Metal3.
+
+Power grid
+----------
+
+The top's own regions (west end, hub, bands and channels) have Metal1 rails
+and 3.0 um TopMetal1 straps at 60 um. TopMetal2 straps of 10 um at a 150 um
+pitch run the whole strip for each rail, about 6.7% of the height per rail,
+and reach the east and west die edges, where the chip's grid feeds them. They
+are the top's supply pins. A macro grid joins them to the partitions'
+TopMetal1 pins by vias alone, and the bank macros get Metal5 straps across
+their Metal4 pins as in the partition. The IR-drop share at the top is 1.8%,
+to the partitions' pins, and it has not been analysed yet.
+
+Scan
+----
+
+The top's registers are swapped and stitched as in the partition. Chains are
+kept to one clock, and the first stage of every synchronizer is put into its
+chain just ahead of its second stage, so that no chain ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 12
+     - ``scan_in[12]``, ``scan_out[12]``
+     - ``clk_smp``
+     - 554
+   * - 13
+     - ``scan_in[13]``, ``scan_out[13]``
+     - ``clk_smp``
+     - 555
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk_smp``
+     - 555
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 99
+
+Chain c of ``u_partq`` uses ``scan_in[3q+c]`` and ``scan_out[3q+c]``, which the
+RTL wires straight to the partition.
+
+Figures
+=======
+
+.. figure:: ../runs/tieq_part_place.png
+
+   The placed partition, from run part-4 of the run table.
+
+.. figure:: ../runs/tieq_top_place.png
+
+   The placed top, from run top-6 of the run table.

@@ -1,0 +1,171 @@
+# Layout flow of both levels, on OpenROAD-flow-scripts
+#
+# A stage runs again only when the content of its inputs changes: each stage
+# keeps a key, the hash of its inputs and of the key of the stage before it,
+# and the key file is rewritten only when that hash differs.
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= openroad
+FLOW_CORES ?= 8
+FLOW_BUILD = build/flow
+
+PART_NETLIST ?= build/synth/tieq_part/synth.v
+TOP_NETLIST ?= build/synth/tieq_top/synth.v
+PART_SDC ?= build/synth/tieq_part/flow.sdc
+TOP_SDC ?= build/synth/tieq_top/flow.sdc
+
+flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+  FLOW_NETLIST=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) OR_SEED=1 \
+  YOSYS_EXE=/bin/false
+
+FLOW_COMMON = flow/scripts/tracks.tcl flow/scripts/global_route_layers.tcl
+FLOW_FLOORPLAN = flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
+  flow/scripts/clock_gates.tcl flow/scripts/scan_swap.tcl flow/scripts/rows.tcl
+FLOW_PLACE = flow/scripts/scan_stitch.tcl flow/scripts/scan_util.tcl flow/scripts/macro_registers.tcl flow/scripts/place_repair.tcl
+
+# $(1) level, $(2) stage, $(3) files, $(4) key of the stage before
+define flow_key
+$(FLOW_BUILD)/$(1)/$(2).key: FORCE $(3) $(4)
+	@mkdir -p $$(dir $$@)
+	@{ echo "$(3)"; sha256sum $(3) $(4); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Partition
+
+PART_FILES = flow/tieq_part/config.mk $(FLOW_COMMON)
+$(eval $(call flow_key,tieq_part,netlist,$(PART_NETLIST) $(PART_SDC) $(PART_FILES)))
+$(eval $(call flow_key,tieq_part,floorplan,$(FLOW_FLOORPLAN) flow/scripts/part_pins.tcl \
+  flow/scripts/part_macros.tcl flow/scripts/part_pdn.tcl,$(FLOW_BUILD)/tieq_part/netlist.key))
+$(eval $(call flow_key,tieq_part,place,$(FLOW_PLACE),$(FLOW_BUILD)/tieq_part/floorplan.key))
+$(eval $(call flow_key,tieq_part,abstract,flow/scripts/abstract.tcl,$(FLOW_BUILD)/tieq_part/place.key))
+
+$(FLOW_BUILD)/tieq_part/netlist.done: $(FLOW_BUILD)/tieq_part/netlist.key
+	mkdir -p $(call flow_results,tieq_part)
+	cp $(PART_NETLIST) $(call flow_results,tieq_part)/1_2_yosys.v
+	cp $(PART_SDC) $(call flow_results,tieq_part)/1_2_yosys.sdc
+	$(call flow_orfs,tieq_part,$(PART_NETLIST),$(PART_SDC)) do-1_synth
+	touch $@
+
+$(FLOW_BUILD)/tieq_part/floorplan.done: $(FLOW_BUILD)/tieq_part/floorplan.key $(FLOW_BUILD)/tieq_part/netlist.done
+	$(call flow_orfs,tieq_part,$(PART_NETLIST),$(PART_SDC)) do-floorplan
+	touch $@
+
+$(FLOW_BUILD)/tieq_part/place.done: $(FLOW_BUILD)/tieq_part/place.key $(FLOW_BUILD)/tieq_part/floorplan.done
+	$(call flow_orfs,tieq_part,$(PART_NETLIST),$(PART_SDC)) do-place
+	touch $@
+
+# One session a corner, so that each view has its own corner's delays
+PART_RESULTS = $(call flow_results,tieq_part)
+$(FLOW_BUILD)/tieq_part/abstract.done: $(FLOW_BUILD)/tieq_part/abstract.key $(FLOW_BUILD)/tieq_part/place.done
+	sed '/set_driving_cell/d' $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/abstract.sdc
+	rm -f $(PART_RESULTS)/tieq_part.lef $(PART_RESULTS)/tieq_part_*.lib
+	for corner in fast typ slow; do \
+	  $(call flow_orfs,tieq_part,$(PART_NETLIST),$(PART_SDC)) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SDC=$(CURDIR)/$(PART_RESULTS)/abstract.sdc > /dev/null || exit 1; \
+	  test -s $(PART_RESULTS)/tieq_part_$$corner.lib || exit 1; \
+	done
+	test -s $(PART_RESULTS)/tieq_part.lef
+	touch $@
+
+.PHONY: floorplan-part place-part abstract-part
+floorplan-part: $(FLOW_BUILD)/tieq_part/floorplan.done
+place-part: $(FLOW_BUILD)/tieq_part/place.done
+abstract-part: $(FLOW_BUILD)/tieq_part/abstract.done
+
+# Top
+
+TOP_FILES = flow/tieq_top/config.mk $(FLOW_COMMON)
+$(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),$(FLOW_BUILD)/tieq_part/abstract.key))
+$(eval $(call flow_key,tieq_top,floorplan,$(FLOW_FLOORPLAN) flow/scripts/top_pins.tcl \
+  flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl,$(FLOW_BUILD)/tieq_top/netlist.key))
+$(eval $(call flow_key,tieq_top,place,$(FLOW_PLACE),$(FLOW_BUILD)/tieq_top/floorplan.key))
+$(eval $(call flow_key,tieq_top,route_estimate,flow/scripts/route_estimate.tcl flow/scripts/band_wires.tcl,$(FLOW_BUILD)/tieq_top/place.key))
+
+$(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key $(FLOW_BUILD)/tieq_part/abstract.done
+	mkdir -p $(call flow_results,tieq_top)
+	cp $(TOP_NETLIST) $(call flow_results,tieq_top)/1_2_yosys.v
+	cp $(TOP_SDC) $(call flow_results,tieq_top)/1_2_yosys.sdc
+	$(call flow_orfs,tieq_top,$(TOP_NETLIST),$(TOP_SDC)) do-1_synth
+	touch $@
+
+$(FLOW_BUILD)/tieq_top/floorplan.done: $(FLOW_BUILD)/tieq_top/floorplan.key $(FLOW_BUILD)/tieq_top/netlist.done
+	$(call flow_orfs,tieq_top,$(TOP_NETLIST),$(TOP_SDC)) do-floorplan
+	touch $@
+
+$(FLOW_BUILD)/tieq_top/place.done: $(FLOW_BUILD)/tieq_top/place.key $(FLOW_BUILD)/tieq_top/floorplan.done
+	$(call flow_orfs,tieq_top,$(TOP_NETLIST),$(TOP_SDC)) do-place
+	touch $@
+
+.PHONY: floorplan-top place-top
+floorplan-top: $(FLOW_BUILD)/tieq_top/floorplan.done
+place-top: $(FLOW_BUILD)/tieq_top/place.done
+
+# Pictures of the placed levels, drawn from DEF by OpenROAD's viewer
+
+PICTURE_WIDTH = 1200
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(CURDIR)/$(call flow_results,tieq_part)/tieq_part.lef
+
+# $(1) level, $(2) stage
+define flow_picture
+$(FLOW_BUILD)/$(1)/$(2).png: $(FLOW_BUILD)/$(1)/place.done
+	FLOW_ODB=$(call flow_results,$(1))/$(2).odb FLOW_DEF=$(call flow_results,$(1))/$(2).def \
+	  $(PNR_EXE) -exit flow/scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/$(2)_def.log
+	cd $(FLOW_BUILD) && FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$(CURDIR)/$(call flow_results,$(1))/$(2).def \
+	  FLOW_PICTURE=$(CURDIR)/$$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit $(CURDIR)/flow/scripts/picture.tcl > $(1)/$(2)_picture.log 2>&1
+	test -s $$@
+endef
+$(eval $(call flow_picture,tieq_part,3_place))
+$(eval $(call flow_picture,tieq_top,3_place))
+
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/tieq_part/3_place.png $(FLOW_BUILD)/tieq_top/3_place.png
+
+# Floorplan and scan check of each placed level
+
+# $(1) level
+define flow_check
+.PHONY: check-floorplan-$(2)
+check-floorplan-$(2): $(FLOW_BUILD)/$(1)/place.done
+	CHECK_LEVEL=$(1) CHECK_ODB=$(call flow_results,$(1))/3_place.odb \
+	  CHECK_COUNTS=$(dir $(3))counts.txt \
+	  $(PNR_EXE) -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(FLOW_BUILD)/$(1)/check_floorplan.log; \
+	  test $$$$status -eq 0
+endef
+$(eval $(call flow_check,tieq_part,part,$(PART_NETLIST)))
+$(eval $(call flow_check,tieq_top,top,$(TOP_NETLIST)))
+
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-part check-floorplan-top
+
+# Global route of the placed top, for the bands' overflow, and the wires at
+# the cuts beside the hub
+
+TOP_RESULTS = $(call flow_results,tieq_top)
+$(FLOW_BUILD)/tieq_top/route_estimate.done: $(FLOW_BUILD)/tieq_top/route_estimate.key $(FLOW_BUILD)/tieq_top/place.done
+	rm -f $(TOP_RESULTS)/route_estimate.guide
+	$(call flow_orfs,tieq_top,$(TOP_NETLIST),$(TOP_SDC)) run CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate > /dev/null
+	test -s $(TOP_RESULTS)/route_estimate.guide
+	BAND_ODB=$(TOP_RESULTS)/3_place.odb $(PNR_EXE) -exit flow/scripts/band_wires.tcl \
+	  > $(FLOW_BUILD)/tieq_top/band_wires.log 2>&1
+	grep '^cut' $(FLOW_BUILD)/tieq_top/band_wires.log
+	touch $@
+
+.PHONY: route-estimate-top
+route-estimate-top: $(FLOW_BUILD)/tieq_top/route_estimate.done
