@@ -47,6 +47,10 @@ if {$mode eq "func"} {
   # The tester holds rst_smp_n high through shift, as the chains would
   # otherwise be cleared
   set_case_analysis 1 [get_ports rst_smp_n]
+} else {
+  # test_mode only changes between modes, and shift holds the reset high, so
+  # the synchronizer's bypass carries a timed path in neither mode
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Boundary
@@ -124,6 +128,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$smp_outside -min 0.0 $test_inputs
   set_input_delay {*}$ahb_outside -max 1.0 -add_delay $test_inputs
   set_input_delay {*}$ahb_outside -min 0.0 -add_delay $test_inputs
+  if {$mode eq "flow"} {
+    # scan_en changes only around shift, at the 40 ns test clock with 10 ns
+    # of outside delay, so the layout bounds its tree by that budget rather
+    # than by the functional period
+    set_max_delay 30.0 -from [get_ports scan_en]
+  }
 
   # Sample-domain reset
   # rst_smp_n is asynchronous and enters through tieq_reset_sync, so it has
