@@ -680,6 +680,23 @@ module tieq_tb;
     end
   endtask
 
+  // A bank word of random taps, either over the full range or within 'margin' of
+  // a limit, the sign of tap k taken from bit k of 'negative'
+  task automatic write_profile_limits(int bin, bit full_range, int margin, logic [7:0] negative[8]);
+    for (int p = 0; p < 8; p++) begin
+      logic [191:0] word;
+      word = '0;
+      for (int k = 0; k < TAPS; k++) begin
+        int value;
+        if (full_range) value = int'(rand32()) >>> 8;
+        else if (negative[p][k]) value = -8388608 + rand_range(0, margin);
+        else value = 8388607 - rand_range(0, margin);
+        word[24*k +: 24] = 24'(value);
+      end
+      for (int s = 0; s < 6; s++) wr(14'h2000 + 14'((bin * 8 + p) * 32 + s * 4), word[32*s +: 32]);
+    end
+  endtask
+
   task automatic check_bin(int bin);
     for (int p = 0; p < 8; p++)
       for (int s = 0; s < 6; s++) rd_check(14'h2000 + 14'((bin * 8 + p) * 32 + s * 4));
@@ -754,7 +771,7 @@ module tieq_tb;
     frame_offset = rand_range(0, 8);
     m = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    limit_ns = 2.0e6;
+    limit_ns = test_name == "monitor" ? 4.0e6 : 2.0e6;
     fork
       begin
         #(limit_ns);

@@ -696,6 +696,7 @@
 
   // Symmetric rounding, saturation and the limits of MU_SHIFT
   task automatic test_rounding();
+    logic [7:0] negative[8];
     group("symmetric rounding");
     lane_mode = LM_QUIET;
     set_reference(RM_PM1, 20, 0);
@@ -737,6 +738,34 @@
     wr(14'h04, ctrl_word(1, 0, 4, 3));
     cycles(200);
     check_coefficients();
+
+    group("full-range profiles");
+    lane_mode = LM_RANDOM;
+    set_reference(RM_RANDOM, 20, 0);
+    for (int bin = 22; bin < 24; bin++) begin
+      wr(14'h04, ctrl_word(0, 0, 0, 0));
+      write_profile_limits(bin, 1, 0, negative);
+      wr(14'h1C, 32'h0000_0100 | 32'(bin));
+      cycles(100);
+      check_coefficients();
+      wr(14'h04, ctrl_word(1, 0, 0, 0));
+      cycles(150);
+      check_coefficients();
+    end
+
+    // Taps start within 2^18 of a limit, and steps of up to 2^21 at MU_SHIFT 0
+    // push most of them over it. The second round swaps every sign.
+    group("saturation at both limits");
+    foreach (negative[p]) negative[p] = 8'(rand32());
+    for (int round = 0; round < 2; round++) begin
+      wr(14'h04, ctrl_word(0, 0, 0, 0));
+      write_profile_limits(24 + round, 0, 1 << 18, negative);
+      wr(14'h04, ctrl_word(1, 0, 0, 0));
+      wr(14'h1C, 32'h0000_0118 + 32'(round));
+      cycles(200);
+      check_coefficients();
+      foreach (negative[p]) negative[p] = ~negative[p];
+    end
   endtask
 
   // Error monitor windows and clears
@@ -772,5 +801,29 @@
     end
     wr(14'h04, ctrl_word(1, 0, 5, 4));
     cycles(200);
+    for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
+
+    // Each window starts under HOLD, so that no error comes near the CTRL
+    // write that clears the sums, and is read after two windows have passed.
+    group("monitor windows 2^0 to 2^6");
+    lane_mode = LM_TONES;
+    set_reference(RM_OFFSET, 24, 1);
+    for (int w = 0; w <= 6; w++) begin
+      ref_offset = 50 + 61 * w;
+      wr(14'h04, ctrl_word(0, 1, 8, w));
+      cycles(20);
+      wr(14'h04, ctrl_word(0, 0, 8, w));
+      cycles(40 + 18 * (1 << w));
+      for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
+    end
+
+    // The upper bits of the window counts are reached only by a window this
+    // long, 2^14 errors of each phase, one every nine cycles.
+    group("monitor window 2^14");
+    ref_offset = 700;
+    wr(14'h04, ctrl_word(0, 1, 8, 14));
+    cycles(20);
+    wr(14'h04, ctrl_word(0, 0, 8, 14));
+    cycles(9 * (1 << 14) + 200);
     for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
   endtask
