@@ -128,6 +128,10 @@ check-withdrawn-selftest:
 
 # Layout
 -include flow/flow.mk
+-include tools/equiv.mk
+
+# Reset and scan simulations
+include tools/sim.mk
 
 # Continuous integration
 .PHONY: ci
