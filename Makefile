@@ -131,7 +131,7 @@ check-withdrawn-selftest:
 -include tools/equiv.mk
 
 # Reset and scan simulations
-include tools/sim.mk
+-include tools/sim.mk
 
 # Continuous integration
 .PHONY: ci
