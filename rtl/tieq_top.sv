@@ -44,16 +44,21 @@ module tieq_top
 
   // One more stage beside each partition, so a partition leaves reset one
   // edge after the top
+  logic [3:0] part_rst_stage_n;
   logic [3:0] part_rst_n;
 
   for (genvar part = 0; part < 4; part++) begin : g_part_reset
     always_ff @(posedge clk_smp or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
-        part_rst_n[part] <= 1'b0;
+        part_rst_stage_n[part] <= 1'b0;
       end else begin
-        part_rst_n[part] <= 1'b1;
+        part_rst_stage_n[part] <= 1'b1;
       end
     end
+
+    // The stage is a scan flop, so scan test takes the pin instead, as the
+    // top's synchronizer does: a shifted 0 would clear the partition's chains
+    assign part_rst_n[part] = test_mode ? rst_smp_n : part_rst_stage_n[part];
   end
 
   // Lane and reference capture

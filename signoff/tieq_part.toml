@@ -20,18 +20,19 @@ vars = { TIEQ_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Partition port budgets, from the specification's Partition port budgets
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 4.0]
-
+# Partition port budgets, from the specification's Partition port budgets.
+# The first entry that names a port binds it, so the scan ports come first.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
