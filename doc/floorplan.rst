@@ -215,8 +215,8 @@ length is five times its height:
 
 .. code-block:: text
 
-   H = 846.72 + 109.62 + 151.20 = 1107.54   (293 rows)
-   L = 5 x H = 5537.76
+   H = 846.72 + 109.62 + 158.76 = 1115.10   (295 rows)
+   L = 5 x H = 5575.50, rounded up to whole sites: 5575.68
 
 Along the length the core (4.80 in from each end) holds, from west to east:
 
@@ -240,15 +240,15 @@ Along the length the core (4.80 in from each end) holds, from west to east:
      - 1087.20
    * - hub
      - 2334.72
-     - 994.08
+     - 1032.00
    * - P2
-     - 3328.80
+     - 3366.72
      - 1087.20
    * - channel
-     - 4416.00
+     - 4453.92
      - 29.76
    * - P3
-     - 4445.76
+     - 4483.68
      - 1087.20
 
 The partition outline and the strip were solved together. With the
@@ -256,8 +256,9 @@ partition's core area fixed at about 904,000 um2, a taller partition is
 narrower and makes the strip longer, which widens the hub. The hub must hold
 the profile bank's two columns (2 x 416.64 um) with room beside them for the
 wires that leave the bank. A hub of 880 um left only 47 um in all beside and
-between the columns and overflowed badly at global route, so the partition was made 222 rows high,
-which gives the 994 um hub above.
+between the columns and overflowed badly at global route, so the partition was made 222 rows high.
+The south band was then widened for its wire count (see below), and the
+longer strip gives the 1032 um hub above, with 69.36 um beside each column.
 
 Bands
 -----
@@ -281,26 +282,27 @@ the mean height of its pins lies above the middle of the strip.
      - Height
      - Half the tracks
    * - north
-     - 163
-     - 143
+     - 156
+     - 160
      - 109.62
      - 261
    * - south
-     - 369
-     - 278
-     - 151.20
-     - 360
+     - 355
+     - 290
+     - 158.76
+     - 377
 
 The north band carries the lane bus each way, the reference, history and
 settings buses, the AHB handshake bundle from the west end to the hub, the
 clock trunk, resets and scan. The south band carries the profile bus each
 way, the partitions' outputs toward the middle of the south edge and the
-shared return bus of each side. West of the hub the south band is 2.5% over
-its half-track budget by this count (369 wires against 360), and would need
-155 um. The count puts every AHB wire whose pins lie low on the west edge in
-the south band, so it is somewhat high, but the south band has no margin
-left. The top's global route shows no overflow in either band (see the run
-table).
+shared return bus of each side. The south band was first 151.20 um high,
+and the count on that placement gave 369 wires west of the hub, 2.5% over its
+360 wires. At 2.38 wires per um that needs 155 um, so the band was made 42
+rows (158.76 um) high. The count puts every AHB wire whose pins lie low on the
+west edge in the south band, so it is somewhat high. The figures above are
+from run top-13 of the run table, whose global route shows no overflow in
+either band.
 
 Partitions and profile bank
 ---------------------------
@@ -315,6 +317,31 @@ pins facing the south band across a 30 um register channel, where the profile
 bus leaves for the partitions. The upper two rows face each other across a
 40 um register channel, MX under R0, and the backs of the lower two rows stand
 10 um apart. The columns are centred in the hub with 60 um between them.
+
+Hub logic and global route
+--------------------------
+
+The bank's sequencer, the reference scheduler and the control registers are
+left to the placer, which puts them north of the bank, near the north band
+where the AHB handshake bundle arrives. The error monitor (about 3,700 cells,
+with 17 wires in and 24 out) is steered into the hub's north-east quarter
+above the bank, and the AHB slave into the west end, by placement regions.
+Left free, the placer spread the monitor along the south band under P1, where
+it took the band's tracks and sent its wires up the gap beside the bank.
+
+A region takes its module's registers by name, since synthesis names only
+registers by module, and every gate whose loads all lie in the region. The
+placer keeps every other cell out of a region's area, and repair buffers join
+no region, so the regions steer the global placement only and are dropped
+before repair and detailed placement. The gaps beside and between the bank
+columns carry soft blockages, which keep the global placer's cells out of
+them.
+
+Over the bank, Metal2 to Metal4 are closed, so the wires between the upper
+register channel and the logic north of the bank cross the top row in the
+gaps or on TopMetal1. The top uses only about 17% of its TopMetal1 tracks, and
+its 2.28 um pitch leaves the router little to fill, so the top's global route
+keeps 5% of them in reserve rather than the 20 to 30% of the lower layers.
 
 Pins
 ----
@@ -404,4 +431,11 @@ Figures
 
 .. figure:: ../runs/tieq_top_place.png
 
-   The placed top, from run top-6 of the run table.
+   The placed top, from run top-13 of the run table. Standard cells are green
+   and the partitions and bank macros grey.
+
+.. figure:: ../runs/tieq_top_congestion.png
+
+   Global-route overflow of the placed top, from run top-13. Red marks gcells
+   whose north-south edges lack tracks, blue those whose east-west edges do,
+   brighter for more missing tracks.

@@ -87,7 +87,7 @@ TOP_FILES = flow/tieq_top/config.mk $(FLOW_COMMON)
 $(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),$(FLOW_BUILD)/tieq_part/abstract.key))
 $(eval $(call flow_key,tieq_top,floorplan,$(FLOW_FLOORPLAN) flow/scripts/top_pins.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl,$(FLOW_BUILD)/tieq_top/netlist.key))
-$(eval $(call flow_key,tieq_top,place,$(FLOW_PLACE),$(FLOW_BUILD)/tieq_top/floorplan.key))
+$(eval $(call flow_key,tieq_top,place,$(FLOW_PLACE) flow/scripts/top_global_place.tcl,$(FLOW_BUILD)/tieq_top/floorplan.key))
 $(eval $(call flow_key,tieq_top,route_estimate,flow/scripts/route_estimate.tcl flow/scripts/band_wires.tcl,$(FLOW_BUILD)/tieq_top/place.key))
 
 $(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key $(FLOW_BUILD)/tieq_part/abstract.done
@@ -109,7 +109,7 @@ $(FLOW_BUILD)/tieq_top/place.done: $(FLOW_BUILD)/tieq_top/place.key $(FLOW_BUILD
 floorplan-top: $(FLOW_BUILD)/tieq_top/floorplan.done
 place-top: $(FLOW_BUILD)/tieq_top/place.done
 
-# Pictures of the placed levels, drawn from DEF by OpenROAD's viewer
+# Pictures of the placed levels, drawn from their DEF
 
 PICTURE_WIDTH = 1200
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -120,20 +120,48 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(CURDIR)/$(call flow_results,tieq_part)/tieq_part.lef
 
 # $(1) level, $(2) stage
-define flow_picture
-$(FLOW_BUILD)/$(1)/$(2).png: $(FLOW_BUILD)/$(1)/place.done
-	FLOW_ODB=$(call flow_results,$(1))/$(2).odb FLOW_DEF=$(call flow_results,$(1))/$(2).def \
+define flow_def
+$(call flow_results,$(1))/$(2).def: $(FLOW_BUILD)/$(1)/place.done
+	FLOW_ODB=$(call flow_results,$(1))/$(2).odb FLOW_DEF=$$@ \
 	  $(PNR_EXE) -exit flow/scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/$(2)_def.log
-	cd $(FLOW_BUILD) && FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$(CURDIR)/$(call flow_results,$(1))/$(2).def \
-	  FLOW_PICTURE=$(CURDIR)/$$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -gui -exit $(CURDIR)/flow/scripts/picture.tcl > $(1)/$(2)_picture.log 2>&1
-	test -s $$@
 endef
-$(eval $(call flow_picture,tieq_part,3_place))
-$(eval $(call flow_picture,tieq_top,3_place))
+$(eval $(call flow_def,tieq_part,3_place))
+$(eval $(call flow_def,tieq_top,3_place))
+
+# The partition is drawn by OpenROAD's viewer. At the top's scale the viewer
+# leaves out cells of a few pixels, so the top is drawn from its DEF by our
+# own script, which also lays the global-route overflow over it.
+PART_DEF = $(call flow_results,tieq_part)/3_place.def
+$(FLOW_BUILD)/tieq_part/3_place.png: $(PART_DEF)
+	cd $(FLOW_BUILD) && FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$(CURDIR)/$(PART_DEF) \
+	  FLOW_PICTURE=$(CURDIR)/$@ FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit $(CURDIR)/flow/scripts/picture.tcl > tieq_part/3_place_picture.log 2>&1
+	test -s $@
+
+TOP_DEF = $(call flow_results,tieq_top)/3_place.def
+TOP_MAP = $(PYTHON) flow/scripts/placement_map.py --def $(TOP_DEF) \
+  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(call flow_results,tieq_part)/tieq_part.lef \
+  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+$(FLOW_BUILD)/tieq_top/3_place.png: $(TOP_DEF)
+	$(TOP_MAP) --width $(PICTURE_WIDTH) --output $@
+$(FLOW_BUILD)/tieq_top/3_place_small.png: $(TOP_DEF)
+	$(TOP_MAP) --width 600 --output $@
+$(FLOW_BUILD)/tieq_top/congestion.png: $(TOP_DEF) $(FLOW_BUILD)/tieq_top/route_estimate.done
+	$(TOP_MAP) --report $(subst /results/,/reports/,$(TOP_RESULTS))/route_estimate_congestion.rpt \
+	  --width $(PICTURE_WIDTH) --output $@
 
 .PHONY: pictures
-pictures: $(FLOW_BUILD)/tieq_part/3_place.png $(FLOW_BUILD)/tieq_top/3_place.png
+pictures: $(FLOW_BUILD)/tieq_part/3_place.png $(FLOW_BUILD)/tieq_top/3_place.png \
+  $(FLOW_BUILD)/tieq_top/3_place_small.png $(FLOW_BUILD)/tieq_top/congestion.png
+
+# Placed DEF of each level, for the early sign-off checks
+$(FLOW_BUILD)/%/placed.def: $(FLOW_BUILD)/%/place.done
+	FLOW_ODB=$(call flow_results,$*)/3_place.odb FLOW_DEF=$@ \
+	  $(PNR_EXE) -exit flow/scripts/write_def.tcl > $(FLOW_BUILD)/$*/placed_def.log
+	test -s $@
+
+.PHONY: placed-def
+placed-def: $(FLOW_BUILD)/tieq_part/placed.def $(FLOW_BUILD)/tieq_top/placed.def
 
 # Floorplan and scan check of each placed level
 

@@ -2,10 +2,13 @@
 Runs
 ====
 
-Placement runs of both levels, on the first synthesized netlists, at the slow
-corner (1.08 V, 125 C) with 5% derates, the clocks' uncertainty and ideal
-clocks. Each row was made by ``make place-part`` or ``make place-top`` and
-``make route-estimate-top`` with the settings committed at that point. Slack
+Placement runs of both levels at the slow corner (1.08 V, 125 C) with 5%
+derates, the clocks' uncertainty and ideal clocks. Runs up to top-6 are on the
+first synthesized netlists, and later ones on the current netlists. Each row
+was made by ``make place-part`` or ``make place-top`` and ``make
+route-estimate-top`` with the settings committed at that point, except top-8
+to top-11 and top-14, which ran the same stages in a scratch copy of the top's
+build with one setting changed. Slack
 is for ``clk_smp`` (6.666 ns) and ``hclk`` (13.333 ns) together, from
 ``3_detailed_place.rpt``. Overflow is the top's global route on the placed
 database, in gcell tracks, from ``route_estimate.log``. Hold and router DRC
@@ -114,12 +117,88 @@ read "not run". Area is the die, with the placed standard-cell area after it.
      - not run
      - 6,133,261 / 207,772
      - setup repair at placement
+   * - top-7
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 5,392
+     - not run
+     - 6,133,261 / 210,392
+     - new netlists, layout constraints with test_mode held and scan_en bounded
+   * - top-8
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 11,953
+     - not run
+     - 6,133,261
+     - write registers moved to their macro pins (not kept)
+   * - top-9
+     - placed, global route
+     - -8.36
+     - -669.3
+     - not run
+     - 3,597
+     - not run
+     - 6,133,261
+     - regions for the error monitor and the AHB slave, kept through repair (not kept)
+   * - top-10
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 3,226
+     - not run
+     - 6,133,261
+     - the same regions, dropped after global placement
+   * - top-11
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 3,794
+     - not run
+     - 6,133,261
+     - hard blockages in the gaps beside the bank (not kept)
+   * - top-12
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 2,500
+     - not run
+     - 6,133,261 / 208,832
+     - TopMetal1 global-route reserve 0.05
+   * - top-13
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 920
+     - not run
+     - 6,217,460 / 210,606
+     - south band 158.76 um, strip 5575.68 x 1115.10, hub 1032 um
+   * - top-14
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 907
+     - not run
+     - 6,217,460
+     - bank columns 40 um from the hub's east edge (not kept)
 
 In top-1 to top-6 nearly all negative slack starts at ``test_mode`` and
-``scan_en``, which the layout constraints time at the functional period (see
-:doc:`top_hub_congestion`). Without them, the worst functional path of top-6
-meets. Every run passed ``make check-floorplan``, and its failure on a bad
+``scan_en``, which the layout constraints then timed at the functional period
+(see :doc:`top_hub_congestion`). From top-7 on, the layout constraints hold
+``test_mode`` at 0 and bound ``scan_en`` by its shift budget, and both clocks
+meet at placement (worst slack +0.23 ns in top-13). Runs top-8 to top-14 and
+their scratch copies are described in :doc:`top_hub_placement`. The
+partition's netlist did not change, and part-4 stands for it. Every run made
+in the build itself passed ``make check-floorplan``, and its failure on a bad
 database is recorded in :doc:`check_floorplan_bad_input`.
 
 Records: :doc:`part_read_registers`, :doc:`top_hub_congestion`,
-:doc:`check_floorplan_bad_input`.
+:doc:`top_hub_placement`, :doc:`check_floorplan_bad_input`.

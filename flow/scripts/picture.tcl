@@ -10,16 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 set area [list [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
   [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
 
+# Cells and macros only, since the grid would hide them
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 save_image -area $area -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_PICTURE)

@@ -96,6 +96,84 @@ foreach gap $gaps {
   $blockage setSoft
 }
 
+# Error monitor north of the bank and the AHB slave in the west end
+# The placer otherwise spreads the error monitor along the south band under
+# P1, where it takes the band's tracks and sends its wires up the gap beside
+# the bank. Its ports are narrow, so it costs little in the hub's free
+# north-east quarter. Synthesis names only the registers by module, so a
+# region also takes every gate whose loads all lie in it. The placer keeps all
+# other cells out of a region, and top_global_place.tcl drops the regions
+# after global placement.
+proc is_register { inst } {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc feeds_only { inst group } {
+  foreach pin [$inst getITerms] {
+    if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set net [$pin getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [[$load getInst] getGroup] ne $group } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc add_region { block name box patterns } {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  set pending {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        $group addInst $inst
+        lappend pending $inst
+        break
+      }
+    }
+  }
+  set registers [llength $pending]
+  while { [llength $pending] > 0 } {
+    set inst [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach pin [$inst getITerms] {
+      if { ![$pin isInputSignal] || [$pin getNet] eq "NULL" } {
+        continue
+      }
+      foreach driver [[$pin getNet] getITerms] {
+        set source [$driver getInst]
+        if { [$driver isOutputSignal] && [$source getGroup] eq "NULL" \
+          && [[$source getMaster] getType] eq "CORE" && ![is_register $source] \
+          && [feeds_only $source $group] } {
+          $group addInst $source
+          lappend pending $source
+        }
+      }
+    }
+  }
+  utl::info FLW 954 "Region $name holds $registers named cells and [llength [$group getInsts]] in all."
+}
+
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+set hub_middle [expr { ($hub_x0 + $hub_x1) / 2.0 }]
+add_region $block error_monitor [list $hub_middle [expr { $stack_y1 + $halo }] $hub_x1 [expr { $hub_y0 + $part_height }]] \
+  {u_mse_monitor.*}
+add_region $block west_end [list $core_x0 [expr { [$core yMin] / double($dbu) }] \
+  [expr { [lindex $part_x 0] - $halo }] [expr { [$core yMax] / double($dbu) }]] \
+  {u_ahb_slave.*}
+
 foreach entry [concat $partitions $memories] {
   set inst [lindex $entry 1]
   $inst setPlacementStatus FIRM
