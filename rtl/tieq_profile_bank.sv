@@ -73,7 +73,8 @@ module tieq_profile_bank
   logic [4:0]        bin;
   logic [2:0]        coef_select_phase;
   logic [2:0]        coef_select_tap;
-  logic [2:0]        read_slice;
+  logic [5:0]        read_select;
+  logic [31:0]       read_slice_data;
 
   logic [5:0]        req_enable;
   logic              req_write;
@@ -158,7 +159,9 @@ module tieq_profile_bank
       coef_select_tap <= start_tap;
     end
     if (start_read) begin
-      read_slice <= start_slice;
+      for (int macro = 0; macro < 6; macro++) begin
+        read_select[macro] <= (start_slice == 3'(macro));
+      end
     end
   end
 
@@ -210,8 +213,9 @@ module tieq_profile_bank
   end
 
   // Store assembly
-  // Taps enter at the top of the word and shift down, so tap 0 ends in the
-  // lowest 24 bits. The bits above 24 x TAPS are written as 0.
+  // Each tap is loaded straight into its own 24 bits, so that every bit of
+  // the word sits by its macro and only the 24-bit return bus runs past the
+  // bank's rows. The bits above 24 x TAPS are written as 0.
   assign coef_arrived = busy && (op == OP_STORE) && ret_valid && (ret_kind == KIND_COEF);
   assign word_complete = coef_arrived && (assembly_tap == 3'(TAPS - 1));
 
@@ -236,7 +240,14 @@ module tieq_profile_bank
     if (start_write) begin
       write_word <= {6{start_data}};
     end else if (coef_arrived) begin
-      write_word <= 192'({ret_data, write_word[WORD_BITS-1:24]});
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (assembly_tap == 3'(tap)) begin
+          write_word[24*tap +: 24] <= ret_data;
+        end
+      end
+      for (int bit_index = WORD_BITS; bit_index < 192; bit_index++) begin
+        write_word[bit_index] <= 1'b0;
+      end
     end
   end
 
@@ -322,9 +333,20 @@ module tieq_profile_bank
   // Read results
   assign done = rd_done || (busy && op == OP_COEF && step == COEF_RETURN);
 
+  // The slice is picked by a one-hot select, so each macro's share of the
+  // choice can sit by its data register
+  always_comb begin
+    read_slice_data = '0;
+    for (int macro = 0; macro < 6; macro++) begin
+      if (read_select[macro]) begin
+        read_slice_data = read_slice_data | read_word[32*macro +: 32];
+      end
+    end
+  end
+
   always_comb begin
     if (rd_done) begin
-      done_data = read_word[32*read_slice +: 32];
+      done_data = read_slice_data;
     end else begin
       done_data = {{8{ret_data[23]}}, ret_data};
     end
