@@ -460,6 +460,16 @@ of ``u_partq`` is ``scan_in[3q+c]``. The top's own chains are
 in the RTL with the outputs tied low, and the chains are stitched by location
 after global placement.
 
+Floorplan
+=========
+
+The block is a 5:1 strip between the sub-ADC array (north) and the JESD204C
+transport (south): the west end, partitions P0 and P1, the hub with the
+profile bank, and partitions P2 and P3, with a north and a south band along
+the full length. The outline, the partition size at 62% utilization, the hub
+size, the band heights from their wire lists, the macro placement, the power
+grid and the scan chains are derived in the Havel-TIEQ floorplan document.
+
 Partition port budgets
 ======================
 

@@ -59,6 +59,8 @@ step reset_x_netlist make reset-x-netlist
 step place_part make place-part
 step abstract_part make abstract-part
 step place_top make place-top
+step route_estimate_top make route-estimate-top
+step placed_def make placed-def
 step withdrawn make check-withdrawn
 
 # Constraints and taps on the placed levels
