@@ -128,6 +128,7 @@ check-withdrawn-selftest:
 
 # Layout
 -include flow/flow.mk
+-include flow/backend.mk
 -include tools/equiv.mk
 
 # Reset and scan simulations

@@ -308,10 +308,11 @@ module tieq_profile_bank
   end
 
   // Data register at the macro pins
+  // Nothing stands between the macros' outputs and this register, since
+  // their data comes late in the cycle. It loads on every edge of the bank's
+  // clock, and its value is used only in the cycle after a read.
   always_ff @(posedge gclk) begin
-    if (rd_valid) begin
-      read_word <= read_word_macro;
-    end
+    read_word <= read_word_macro;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin

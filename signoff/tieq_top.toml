@@ -2,6 +2,10 @@
 include = "signoff/tieq_top.limits.toml"
 design = "designs/tieq_top.json"
 
+# The partition's views: the placement's abstract until the routed views exist
+[vars]
+part_views = "build/flow/tieq_part/results/ihp-sg13g2/tieq_part/base"
+
 [files]
 synth = "build/synth/tieq_top/synth.v"
 def = "build/flow/tieq_top/final.def"
@@ -25,9 +29,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "tieq_part"
-lef = "build/flow/tieq_part/tieq_part.lef"
-gds = "build/flow/tieq_part/final.gds"
-lib = { slow = "build/flow/tieq_part/tieq_part_slow.lib", typical = "build/flow/tieq_part/tieq_part_typ.lib", fast = "build/flow/tieq_part/tieq_part_fast.lib" }
+lef = "$part_views/tieq_part.lef"
+gds = "$part_views/tieq_part.gds"
+lib = { slow = "$part_views/tieq_part_slow.lib", typical = "$part_views/tieq_part_typ.lib", fast = "$part_views/tieq_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

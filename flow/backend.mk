@@ -1,0 +1,90 @@
+# Back end of the partition, from its placed database to the views for the top
+#
+# Keys work as in flow.mk. The placed database is copied into a folder of its
+# own, so that a new placement only takes effect through the import stage.
+
+BACKEND_BUILD = build/backend
+BACKEND_CORES ?= 4
+PART_BACKEND ?= $(BACKEND_BUILD)/tieq_part
+PART_BACKEND_RESULTS = $(PART_BACKEND)/results/ihp-sg13g2/tieq_part/base
+PART_VIEWS = $(PART_BACKEND)/views
+PART_PLACED = $(FLOW_BUILD)/tieq_part/results/ihp-sg13g2/tieq_part/base
+
+part_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tieq_part/backend.mk \
+  WORK_HOME=$(CURDIR)/$(PART_BACKEND) \
+  FLOW_NETLIST=$(CURDIR)/$(PART_NETLIST) FLOW_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
+  PART_BUDGET_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \
+  YOSYS_EXE=/bin/false $(PART_BACKEND_ARGS)
+
+# $(1) stage, $(2) files, $(3) key of the stage before
+define backend_key
+$(PART_BACKEND)/$(1).key: FORCE $(2) $(3)
+	@mkdir -p $$(dir $$@)
+	@{ echo "$(2)"; sha256sum $(2) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call backend_key,import,$(PART_PLACED)/3_place.odb $(PART_PLACED)/3_place.sdc $(PART_SDC)))
+$(eval $(call backend_key,cts,flow/tieq_part/config.mk flow/tieq_part/backend.mk \
+  flow/scripts/part_cts.tcl,$(PART_BACKEND)/import.key))
+$(eval $(call backend_key,grt,flow/scripts/part_route_global.tcl flow/scripts/part_port_diodes.tcl \
+  $(FLOW_COMMON),$(PART_BACKEND)/cts.key))
+$(eval $(call backend_key,route,,$(PART_BACKEND)/grt.key))
+$(eval $(call backend_key,final,,$(PART_BACKEND)/route.key))
+$(eval $(call backend_key,views,flow/scripts/part_views.tcl,$(PART_BACKEND)/final.key))
+
+# Placed database
+$(PART_BACKEND)/import.done: $(PART_BACKEND)/import.key $(FLOW_BUILD)/tieq_part/place.done
+	mkdir -p $(PART_BACKEND_RESULTS)
+	cp $(PART_PLACED)/3_place.odb $(PART_PLACED)/3_place.sdc $(PART_BACKEND_RESULTS)/
+	cp $(PART_SDC) $(PART_BACKEND)/flow.sdc
+	touch $@
+
+# Clock tree
+$(PART_BACKEND)/cts.done: $(PART_BACKEND)/cts.key $(PART_BACKEND)/import.done
+	$(part_backend_orfs) do-cts
+	touch $@
+
+# Global route, with the input diodes and antenna repair
+$(PART_BACKEND)/grt.done: $(PART_BACKEND)/grt.key $(PART_BACKEND)/cts.done
+	$(part_backend_orfs) do-grt
+	touch $@
+
+# Detailed route, antenna repair and fillers
+$(PART_BACKEND)/route.done: $(PART_BACKEND)/route.key $(PART_BACKEND)/grt.done
+	$(part_backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final report, extraction and GDS
+$(PART_BACKEND)/final.done: $(PART_BACKEND)/final.key $(PART_BACKEND)/route.done
+	$(part_backend_orfs) do-finish
+	$(part_backend_orfs) do-gds
+	mkdir -p $(PART_VIEWS)
+	cp $(PART_BACKEND_RESULTS)/6_final.def $(PART_VIEWS)/final.def
+	cp $(PART_BACKEND_RESULTS)/6_final.gds $(PART_VIEWS)/final.gds
+	cp $(PART_BACKEND_RESULTS)/6_final.v $(PART_VIEWS)/final.v
+	cp $(PART_BACKEND_RESULTS)/6_final.spef $(PART_VIEWS)/final.spef
+	touch $@
+
+# One session a corner, so that each timing model has its own corner's delays
+$(PART_BACKEND)/views.done: $(PART_BACKEND)/views.key $(PART_BACKEND)/final.done
+	sed '/set_driving_cell/d' $(PART_BACKEND_RESULTS)/6_final.sdc > $(PART_VIEWS)/views.sdc
+	rm -f $(PART_VIEWS)/tieq_part.lef $(PART_VIEWS)/tieq_part_*.lib
+	for corner in fast typ slow; do \
+	  $(part_backend_orfs) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/part_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_SDC=$(CURDIR)/$(PART_VIEWS)/views.sdc VIEWS_DIR=$(CURDIR)/$(PART_VIEWS) > /dev/null || exit 1; \
+	  test -s $(PART_VIEWS)/tieq_part_$$corner.lib || exit 1; \
+	done
+	test -s $(PART_VIEWS)/tieq_part.lef
+	touch $@
+
+.PHONY: import-part cts-part grt-part route-part final-part views-part
+import-part: $(PART_BACKEND)/import.done
+cts-part: $(PART_BACKEND)/cts.done
+grt-part: $(PART_BACKEND)/grt.done
+route-part: $(PART_BACKEND)/route.done
+final-part: $(PART_BACKEND)/final.done
+views-part: $(PART_BACKEND)/views.done

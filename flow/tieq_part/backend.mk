@@ -1,0 +1,28 @@
+# Partition tieq_part after placement: the placement settings and those of the later stages
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too, so clusters stay at 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/part_cts.tcl
+
+# Repair after the tree and at global route
+# The hold margin is for the inputs of the history memories at the fast corner.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/part_route_global.tcl
+export PORT_DIODE_CELL = sg13g2_antennanp
+
+# Detailed route and antennas
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill
+# Decap cells break the kit's rule M1.b, so the rows get plain fillers only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
