@@ -78,6 +78,21 @@ mode, for example by selecting the synchronized reset instead of
 ``part_rst_n`` while ``test_mode`` is high, as ``tieq_reset_sync`` does. After
 that, the placement must be run again and ``make scan-shift-top`` repeated.
 
+After the fix
+=============
+
+The partitions' resets now take ``rst_smp_n`` straight from the pin while
+``test_mode`` is high (commit 3b4db18). On the top placed from that RTL (run
+top-18), ``make scan-shift-top`` passes: all sixteen chains shift their
+pattern out after exactly their length.
+
+.. code-block:: text
+
+   chain 0: 769 flops, pattern out after 769 edges
+   ...
+   chain 11: 769 flops, pattern out after 769 edges
+   SCAN-SHIFT PASS tieq_top: 16 chains
+
 Bad input
 =========
 
@@ -93,4 +108,3 @@ Not run
 - Routed and final netlists, which do not exist yet. Set ``SCAN_PART_ODB``
   and ``SCAN_TOP_ODB`` to the later databases.
 - Capture cycles and any pattern beyond shifting. Only shift is checked.
-- The chains of the top with partition reset fixed, which needs the RTL fix.
