@@ -52,6 +52,11 @@ Results
      - ``make equiv-top``
      - no answer, counted as a failure (make exit 2)
      - 1,204 s
+   * - Top, after the bank's read-back change
+     - ``build/synth/tieq_top/synth.v`` of commit 2847880
+     - ``make equiv-top``
+     - equal, certificate accepted, 10 boxes compared at their pins
+     - 2 s
 
 The first attempt on the top took every register without a reset to power up
 as it does in the reference. It found 32 points at ``u_ctrl.rdata`` that it
@@ -62,6 +67,14 @@ The second run, through ``make equiv-top``, stopped the same way at the same
 32 points after 1,204 s. The top is therefore not proved. The next step is to
 look at how synthesis built the enable of ``u_ctrl.rdata``, or to prove the
 control block on its own.
+
+The cause lay upstream of those registers. The bank's read-back chose a slice
+with ``read_word[32*read_slice +: 32]``, whose index can run past the 192-bit
+word for slices 6 and 7 (synthesis warned of it, SV-276). Those slices are
+refused on the AHB side and never read, but the reference leaves the
+out-of-range bits open, so the held read data could not be settled either
+way. Once the read-back picks its slice one-hot (commit 2d5d358), the top is
+proved equal in 2 s, in CI's trial run as well as by hand.
 
 Altered netlist
 ===============
@@ -109,7 +122,6 @@ so far.
 Not checked
 ===========
 
-- The top, which ends with no answer at ``u_ctrl.rdata``.
 - No placed or routed netlist of either level.
 - Scan shift paths, clock-domain crossings and glitches, which other checks
   cover.
