@@ -2,10 +2,14 @@
 include = "signoff/tieq_part.limits.toml"
 design = "designs/tieq_part.json"
 
+# The routed layout; CI points layout_def at the placed DEF for its layout checks
+[vars]
+layout_def = "build/backend/tieq_part/views/final.def"
+
 [files]
 synth = "build/synth/tieq_part/synth.v"
-def = "build/flow/tieq_part/final.def"
-gds = "build/flow/tieq_part/final.gds"
+def = "$layout_def"
+gds = "build/backend/tieq_part/views/final.gds"
 
 [[mode]]
 name = "func"

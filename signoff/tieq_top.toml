@@ -5,11 +5,13 @@ design = "designs/tieq_top.json"
 # The partition's views: the placement's abstract until the routed views exist
 [vars]
 part_views = "build/flow/tieq_part/results/ihp-sg13g2/tieq_part/base"
+# The routed layout; CI points layout_def at the placed DEF for its layout checks
+layout_def = "build/backend/tieq_top/views/final.def"
 
 [files]
 synth = "build/synth/tieq_top/synth.v"
-def = "build/flow/tieq_top/final.def"
-gds = "build/flow/tieq_top/final.gds"
+def = "$layout_def"
+gds = "build/backend/tieq_top/views/final.gds"
 
 [[mode]]
 name = "func"
