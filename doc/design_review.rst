@@ -93,7 +93,8 @@ testbench run or flow run that covers it. Bench runs are named by their
      - A partition test_mode input would drive nothing.
      - low
      - The partition has no test_mode port.
-     - the partition's structure check (not yet run)
+     - the partition's structure check, passed on the placed partition
+       (CI step ``layout_part``)
    * - R11
      - A reference converter whose delay is not a whole number of vectors
        moves the gap, so every hit pairs with another phase's instant.

@@ -67,9 +67,9 @@ step withdrawn make check-withdrawn
 signoff_step early_part signoff/tieq_part.toml --early build/flow/tieq_part/placed.def
 signoff_step early_top signoff/tieq_top.toml --early build/flow/tieq_top/placed.def
 
-# Legal placement, macros and supply connections of the placed levels
-signoff_step layout_part signoff/tieq_part.toml --only placement,macros,grid -D layout_def=build/flow/tieq_part/placed.def
-signoff_step layout_top signoff/tieq_top.toml --only placement,macros,grid -D layout_def=build/flow/tieq_top/placed.def
+# Legal placement, macros, supply connections, structure and crossings of the placed levels
+signoff_step layout_part signoff/tieq_part.toml --only placement,macros,grid,structure,crossings -D layout_def=build/flow/tieq_part/placed.def
+signoff_step layout_top signoff/tieq_top.toml --only placement,macros,grid,structure,crossings -D layout_def=build/flow/tieq_top/placed.def
 
 # Floorplan and scan targets
 step floorplan_part make check-floorplan-part

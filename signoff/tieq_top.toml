@@ -40,3 +40,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Clock-domain crossings, all of the AHB handshake and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_ctrl.ack"]
+reason = "request and acknowledge of the four-phase AHB handshake, each into tieq_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+modes = ["func"]
+reason = "an outside pin, into tieq_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+reason = "the synchronized sample-domain reset, whose state reaches the AHB side through tieq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.rdata"]
+to = ["u_ahb_slave.hrdata"]
+reason = "held read data, loaded only while the request is high and the acknowledge low, and taken after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hold_addr", "u_ahb_slave.hold_wdata", "u_ahb_slave.hold_write"]
+reason = "held address, write flag and write data, loaded only while request and acknowledge are low, and used after the synchronized request rises"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which both get a zero wait-state OKAY"
