@@ -24,16 +24,39 @@ Outline
 -------
 
 The partition starts at 62% utilization of the area outside its macros and
-their halos, which is the area of its rows. The first synthesis of the RTL
-gave 21,693 cells with 2,307 registers and 299,940 um2 of standard cells,
-besides 385,066 um2 in the four memories. So the rows must cover
-299,940 / 0.62 = 483,774 um2.
+their halos, which is the area of its rows. We count it on the netlist as it
+stands at the floorplan, with its scan flops, because the flow swaps every
+register for its scan flop right after the floorplan, before any placement.
+Synthesis gave 21,693 cells with 2,307 registers and 299,940 um2 of standard
+cells, besides 385,066 um2 in the four memories. At the floorplan the tie
+cells (2,923) replace the constant inputs and the synthesis buffers are
+removed, which gives 316,121 um2, and the scan swap adds 14.5 um2 a register:
 
-The macros, their 5 um halos and the gaps between them take 420,179 um2 of
-the core, of which 385,067 um2 are the memories themselves. The core
-therefore needs about 904,000 um2. Its height follows from the strip (see
-below), which gives 222 rows (839.16 um) and a width of 2,245 sites
-(1077.60 um).
+.. code-block:: text
+
+   cells at the floorplan with scan flops   349,608 um2
+   rows needed at 62%                       349,608 / 0.62 = 563,884 um2
+
+Counted on the synthesized netlist alone, the same outline would start at
+53%. The first outline was sized that way (rows of 484,109 um2), and after
+scan, the clock tree and repair it held 79% to 82% of its rows, which did not
+route (:doc:`../runs/part_routability`).
+
+The macros, their 5 um halos, the gap between the pairs and the routing lane
+west of the column (see below) take 431,928 um2 of the core, of which
+385,067 um2 are the memories themselves. The core therefore needs about
+996,000 um2. Its height and width are tied by the strip (see below): the
+strip is five times as long as it is high, and the hub must stay at least
+1032 um wide, which gives
+
+.. code-block:: text
+
+   hub = 5 x (H + 268.38) - 9.60 - 125.76 - 2 x 29.76 - 4 x W   (die H x W)
+
+so every row added to the partition lets it grow 4.7 um wider at the same
+hub. The fewest whole rows that hold the area with a hub of 1032 um or more
+are 234 (884.52 um), and 2,348 sites (1127.04 um) across give the start of
+61.9%.
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +64,32 @@ below), which gives 222 rows (839.16 um) and a width of 2,245 sites
    * - Item
      - Value
    * - Die
-     - 1087.20 x 846.72
+     - 1136.64 x 892.08
    * - Core
-     - 1077.60 x 839.16, inset 4.80 in x and 3.78 in y
-   * - Row area (outside macros and halos)
-     - 484,109 um2
-   * - Start utilization (synthesized cells over rows)
-     - 62.0%
-   * - Utilization after scan, ties and repair at placement
-     - 74% (at most 80% allowed by the floorplan check)
+     - 1127.04 x 884.52, inset 4.80 in x and 3.78 in y
+   * - Row area (outside macros, halos and the lane)
+     - 564,961 um2
+   * - Start utilization (cells at the floorplan with scan flops over rows)
+     - 61.9%
+   * - Synthesized cells over rows
+     - 53.1%
+   * - Utilization at placement (run part-5)
+     - 63.5% (at most 80% allowed by the floorplan check)
+   * - Utilization after the clock tree, repair and routing (run be-22)
+     - 65.5%
 
-The check holds the start utilization between 60% and 64%. A new synthesis
-whose area moves it outside that range needs a new outline.
+The check holds the start utilization between 60% and 64%, and reads the
+cell area from the floorplan's database. A new synthesis whose area moves it
+outside that range needs a new outline.
 
 History macros
 --------------
 
 The four two-port 256x32 macros (702.83 x 136.97, pins on the bottom edge,
-supply pins upright on Metal4) stand in one column against the west and south
-core edges. They form two pairs. In each pair an MX macro lies under an R0
-macro, so that the two rows of pins face each other across a register
-channel. The channel's east end opens to the logic.
+supply pins upright on Metal4) stand in one column on the south core edge,
+24.48 um east of the west core edge. They form two pairs. In each pair an MX
+macro lies under an R0 macro, so that the two rows of pins face each other
+across a register channel. The channel's east end opens to the logic.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +99,49 @@ channel. The channel's east end opens to the logic.
      - Lower left
    * - ``u_history.g_window_macro[0]``
      - MX
-     - 4.80, 3.78
+     - 29.28, 3.78
    * - ``u_history.g_window_macro[1]``
      - R0
-     - 4.80, 180.75
+     - 29.28, 198.62
    * - ``u_history.g_window_macro[2]``
      - MX
-     - 4.80, 327.72
+     - 29.28, 345.59
    * - ``u_history.u_sample_sram``
      - R0
-     - 4.80, 504.69
+     - 29.28, 540.43
 
-The register channel is 40 um wide, of which 30 um hold rows once the halos
-are cut away. The backs of the two pairs stand 10 um apart, all of it halo.
-The column is 702.83 um wide and 637.88 um high. The 201 um above it and the
-375 um east of it hold the logic. The window and filter go to the east column
-near the north edge, under the lane pins, and the LMS between the channels'
-east ends and the filter. Macros keep R0 or MX only, because turning them
-would also turn their gates.
+The register channel is 57.87 um wide, and 12 rows (45.36 um) fit in it once
+the halos are cut away. The backs of the two pairs stand 10 um apart, all of
+it halo. The column is 702.83 um wide and 673.62 um high. The 211 um above it
+and the 400 um east of it hold the logic. The window and filter go to the
+east column near the north edge, under the lane pins, and the LMS above the
+column, between the channels and the filter. Macros keep R0 or MX only,
+because turning them would also turn their gates.
+
+Each memory has 118 signal pins on nets (data in and out, addresses and
+controls), and its other 254 inputs (test and mask) take tie cells, which
+sit in the channel. So up to 236 wires leave each channel through its east
+mouth. Inside the column only Metal5 runs east and west over the memories,
+which close Metal3, so the channel's height bounds those tracks. At the
+reserves of the first runs (half of Metal3 and 15% of Metal5 kept free) a
+40 um channel offered about 130 tracks, and its mouths overflowed. Soft
+blockages 40 um deep over each mouth keep the global placer's cells off
+those tracks.
+
+The read data also climbs from the channels to the LMS above the column.
+Over a memory only about 28% of the Metal4 tracks are free and Metal2 is
+closed, so many of these wires pass west of the column. The lane between the
+column and the west core edge (24.48 um) carries them, and it holds no rows
+(rows narrower than 20 um are cut). Without it, the 4.8 um core inset was
+the only way round and overflowed by 127 tracks.
+
+The router's gcells are 7.2 um squares from the die's origin, and a gcell
+that a macro edge cuts keeps only the tracks of its free part. The column
+therefore stands with its west edge 0.48 um east of a gcell line and its top
+edge (677.40) 0.60 um above one. The memory width (702.83 um) leaves the east
+edge 2.29 um into a gcell, and the global route closes Metal2 and Metal4 in
+that gcell column, so that the wires along the column's east side use whole
+gcells.
 
 The memories give their read data 5.5 ns after the clock at the slow corner,
 against a 6.666 ns period, so every register that takes a read output is
@@ -138,8 +191,8 @@ group is spread evenly over a stretch of its edge, in bit order.
      - 0.945 to 0.99
      - ``out_data``
 
-The south pins start east of the history column (at 0.65 of the width), so
-none of them sits behind a macro. Scan stands on the north edge rather than
+The south pins start east of the history column (which ends at 0.64 of the
+width), so none of them sits behind a macro. Scan stands on the north edge rather than
 the west edge, because at the top the partition's west edge faces a 30 um
 channel or the west end, while the scan wires run in the north band.
 
@@ -164,11 +217,27 @@ The partition's grid uses Metal1 and TopMetal1, with Metal5 over the memories.
      - 2.0 um straps, east to west, 25 um pitch over each memory
      - cross the memories' Metal4 supply pins and join TopMetal1
 
-The core has no Metal5 straps. The rails reach TopMetal1 through via stacks,
-and leaving Metal5 free keeps the partition's only upper east-west signal
-layer for routing. The memory straps run over the macros, where the memories
+The core has no Metal5 straps. The rails reach TopMetal1 through via stacks
+of one cut column on the routing tracks. A stack as wide as the strap closed
+about seven tracks of Metal2 and of Metal4 at every strap, a tenth of the
+vertical tracks, and the global route overflowed along every strap column.
+One cut carries a row's current with a wide margin. Leaving Metal5 free keeps
+the partition's only upper east-west signal layer for routing, and over the
+memories the 2 um straps at 25 um take about a tenth of it, where the global
+route shows no east-west overflow. The memory straps run over the macros, where the memories
 block Metal1 to Metal4 anyway. VDDARRAY! joins VDD by global connection. The
 IR-drop share inside the partition is 1.2%, and it has not been analysed yet.
+
+Routing reserves
+----------------
+
+The global router keeps part of each layer's tracks free for the detailed
+router. Metal2 carries the cells' pin access and Metal3 the first east-west
+wires, so both keep a quarter of their tracks at placement and Metal2 a fifth
+at global route, where the placement is fixed. Metal4 and Metal5 reach no
+pins and keep a tenth. The first runs kept 65% of Metal2 and half of Metal3,
+which left Metal2, the only vertical layer besides Metal4, with a third of
+its tracks. Run be-22 routed with these reserves and no violation.
 
 Scan
 ----
@@ -215,8 +284,8 @@ length is five times its height:
 
 .. code-block:: text
 
-   H = 846.72 + 109.62 + 158.76 = 1115.10   (295 rows)
-   L = 5 x H = 5575.50, rounded up to whole sites: 5575.68
+   H = 892.08 + 109.62 + 158.76 = 1160.46   (307 rows)
+   L = 5 x H = 5802.30, rounded up to whole sites: 5802.72
 
 Along the length the core (4.80 in from each end) holds, from west to east:
 
@@ -231,34 +300,35 @@ Along the length the core (4.80 in from each end) holds, from west to east:
      - 125.76
    * - P0
      - 130.56
-     - 1087.20
+     - 1136.64
    * - channel
-     - 1217.76
+     - 1267.20
      - 29.76
    * - P1
-     - 1247.52
-     - 1087.20
+     - 1296.96
+     - 1136.64
    * - hub
-     - 2334.72
-     - 1032.00
+     - 2433.60
+     - 1061.28
    * - P2
-     - 3366.72
-     - 1087.20
+     - 3494.88
+     - 1136.64
    * - channel
-     - 4453.92
+     - 4631.52
      - 29.76
    * - P3
-     - 4483.68
-     - 1087.20
+     - 4661.28
+     - 1136.64
 
 The partition outline and the strip were solved together. With the
-partition's core area fixed at about 904,000 um2, a taller partition is
-narrower and makes the strip longer, which widens the hub. The hub must hold
-the profile bank's two columns (2 x 416.64 um) with room beside them for the
-wires that leave the bank. A hub of 880 um left only 47 um in all beside and
-between the columns and overflowed badly at global route, so the partition was made 222 rows high.
-The south band was then widened for its wire count (see below), and the
-longer strip gives the 1032 um hub above, with 69.36 um beside each column.
+partition's core area fixed, a taller partition is narrower and makes the
+strip longer, which widens the hub. The hub must hold the profile bank's two
+columns (2 x 416.64 um) with room beside them for the wires that leave the
+bank. A hub of 880 um left only 47 um in all beside and between the columns
+and overflowed badly at global route, and 1032 um (top-13) was the narrowest
+hub that came close, so it is the floor of the partition's derivation above.
+The partition of 234 rows gives a hub of 1061.28 um, with 228 um of gaps
+beside and between the bank's columns.
 
 Bands
 -----
@@ -282,13 +352,13 @@ the mean height of its pins lies above the middle of the strip.
      - Height
      - Half the tracks
    * - north
-     - 156
-     - 160
+     - 161
+     - 148
      - 109.62
      - 261
    * - south
-     - 355
-     - 290
+     - 352
+     - 285
      - 158.76
      - 377
 
@@ -301,7 +371,7 @@ and the count on that placement gave 369 wires west of the hub, 2.5% over its
 360 wires. At 2.38 wires per um that needs 155 um, so the band was made 42
 rows (158.76 um) high. The count puts every AHB wire whose pins lie low on the
 west edge in the south band, so it is somewhat high. The figures above are
-from run top-13 of the run table, whose global route shows no overflow in
+from run top-21 of the run table, whose global route shows no overflow in
 either band.
 
 Partitions and profile bank
@@ -316,7 +386,14 @@ in the hub in two columns of three, unrotated. The lowest row is R0, with its
 pins facing the south band across a 30 um register channel, where the profile
 bus leaves for the partitions. The upper two rows face each other across a
 40 um register channel, MX under R0, and the backs of the lower two rows stand
-10 um apart. The columns are centred in the hub with 60 um between them.
+10 um apart.
+
+The gaps beside and between the columns are sized by the wires that cross
+the bank's top row in them. With the columns centred in the wider hub
+(84 um beside each, 60 um between, run top-19) the west gap lacked about 38
+tracks at every gcell row of the top row and the middle gap about 14, while
+the east gap had room. The west gap is therefore 96 um, the gap between the
+columns 64 um, and the east gap takes the remaining 68.16 um.
 
 Hub logic and global route
 --------------------------
@@ -341,7 +418,9 @@ Over the bank, Metal2 to Metal4 are closed, so the wires between the upper
 register channel and the logic north of the bank cross the top row in the
 gaps or on TopMetal1. The top uses only about 17% of its TopMetal1 tracks, and
 its 2.28 um pitch leaves the router little to fill, so the top's global route
-keeps 5% of them in reserve rather than the 20 to 30% of the lower layers.
+keeps 5% of them in reserve rather than the 30% of Metal2, Metal3 and Metal5.
+Metal4 keeps 10%. It carries no pin access, the top uses 16% of it, and in
+the gaps, which hold no cells, it is the main north-south layer.
 
 Pins
 ----
@@ -427,15 +506,21 @@ Figures
 
 .. figure:: ../runs/tieq_part_place.png
 
-   The placed partition, from run part-4 of the run table.
+   The placed partition, from run part-5 of the run table.
+
+.. figure:: ../runs/tieq_part_congestion_be22.png
+
+   The routed partition's cells with the overflow of its first global route,
+   from run be-22 (6 tracks, none left after repair). The lane west of the
+   column and the soft blockages at the channels' mouths are free of cells.
 
 .. figure:: ../runs/tieq_top_place.png
 
-   The placed top, from run top-13 of the run table. Standard cells are green
+   The placed top, from run top-21 of the run table. Standard cells are green
    and the partitions and bank macros grey.
 
 .. figure:: ../runs/tieq_top_congestion.png
 
-   Global-route overflow of the placed top, from run top-13. Red marks gcells
+   Global-route overflow of the placed top, from run top-21. Red marks gcells
    whose north-south edges lack tracks, blue those whose east-west edges do,
    brighter for more missing tracks.

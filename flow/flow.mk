@@ -169,8 +169,10 @@ placed-def: $(FLOW_BUILD)/tieq_part/placed.def $(FLOW_BUILD)/tieq_top/placed.def
 define flow_check
 .PHONY: check-floorplan-$(2)
 check-floorplan-$(2): $(FLOW_BUILD)/$(1)/place.done
+	FLOW_ODB=$(call flow_results,$(1))/2_floorplan.odb FLOW_AREA=$(FLOW_BUILD)/$(1)/floorplan_area.txt \
+	  $(PNR_EXE) -exit flow/scripts/cell_area.tcl > $(FLOW_BUILD)/$(1)/floorplan_area.log 2>&1
 	CHECK_LEVEL=$(1) CHECK_ODB=$(call flow_results,$(1))/3_place.odb \
-	  CHECK_COUNTS=$(dir $(3))counts.txt \
+	  CHECK_COUNTS=$(dir $(3))counts.txt CHECK_FLOORPLAN_AREA=$(FLOW_BUILD)/$(1)/floorplan_area.txt \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(FLOW_BUILD)/$(1)/check_floorplan.log; \
 	  test $$$$status -eq 0

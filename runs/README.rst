@@ -189,16 +189,125 @@ read "not run". Area is the die, with the placed standard-cell area after it.
      - not run
      - 6,217,460
      - bank columns 40 um from the hub's east edge (not kept)
+   * - part-5
+     - placed
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 1,013,974 / 358,554
+     - die 1136.64 x 892.08 for 62% with scan flops, west lane, channels 57.87 um, mouth blockages, one-column via stacks, lower reserves
+   * - be-4
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 473
+     - not run
+     - 1,001,135
+     - die 1131.84 x 884.52, channels 60 um, mouth blockages, reserves 0.35, 0.3, 0.1, 0.1
+   * - be-6
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 120
+     - not run
+     - 1,009,677
+     - lane of 14.40 um, via stacks of one cut column
+   * - be-8
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 1
+     - not run
+     - 1,012,689
+     - 234 rows, lane of 19.20 um, Metal2 and Metal3 reserves 0.25
+   * - be-13
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 1
+     - not run
+     - 1,010,120
+     - channels 57.87 um, column top 0.60 um above a gcell line
+   * - be-16
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 1
+     - not run
+     - 1,013,974
+     - lane of 24.48 um, west edge 0.48 um past a gcell line
+   * - be-22
+     - routed, final, views
+     - 0.00
+     - 0.00
+     - no violation (worst +0.08 ns)
+     - 0 (6 before repair)
+     - 0
+     - 1,013,974 / 370,095
+     - Metal2 reserve 0.2 at global route, gcells cut by a memory's side edge closed on Metal2 and Metal4
+   * - top-19
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 1,043
+     - not run
+     - 6,733,824
+     - partition of part-5, strip 5802.72 x 1160.46, hub 1061.28 um
+   * - top-20
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 546
+     - not run
+     - 6,733,824
+     - bank gaps of 96, 64 and 68.16 um from west to east
+   * - top-21
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 9
+     - not run
+     - 6,733,824 / 202,500
+     - Metal4 reserve 0.1
+   * - top-22
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 344
+     - not run
+     - 6,733,824
+     - Metal5 reserve 0.2 (not kept)
+
+Runs be-4 to be-22 are the partition's back end (``make grt-part``, and for
+be-22 ``make route-part views-part``) from a placement made with the same
+settings. Their overflow is the global route left after the repairs at that
+stage, and the table keeps the runs whose change was kept. Area of the
+partition runs is the die, with the routed standard-cell area after it for
+be-22. The intermediate runs are listed in :doc:`part_routability`.
 
 In top-1 to top-6 nearly all negative slack starts at ``test_mode`` and
 ``scan_en``, which the layout constraints then timed at the functional period
 (see :doc:`top_hub_congestion`). From top-7 on, the layout constraints hold
 ``test_mode`` at 0 and bound ``scan_en`` by its shift budget, and both clocks
 meet at placement (worst slack +0.23 ns in top-13). Runs top-8 to top-14 and
-their scratch copies are described in :doc:`top_hub_placement`. The
-partition's netlist did not change, and part-4 stands for it. Every run made
+their scratch copies are described in :doc:`top_hub_placement`, and top-19
+to top-22, on the new partition outline, in :doc:`part_routability`. The
+partition's netlist did not change, and part-4 stands for the first outline
+and part-5 for the current one. Every run made
 in the build itself passed ``make check-floorplan``, and its failure on a bad
 database is recorded in :doc:`check_floorplan_bad_input`.
 
 Records: :doc:`part_read_registers`, :doc:`top_hub_congestion`,
-:doc:`top_hub_placement`, :doc:`check_floorplan_bad_input`.
+:doc:`top_hub_placement`, :doc:`check_floorplan_bad_input`,
+:doc:`part_backend`, :doc:`part_routability`.

@@ -6,9 +6,10 @@ The back end of ``tieq_part`` starts from a copy of the placed database
 (``make import-part``) and runs the clock tree, global route, detailed route,
 fill, GDS and the views for the top from ``flow/backend.mk`` in
 ``build/backend/tieq_part``, with the settings of
-``flow/tieq_part/backend.mk``. So far no placement of the partition gets
-through global route, so the partition has not been detail-routed and no
-sign-off run has been made on it.
+``flow/tieq_part/backend.mk``. The runs below are on the first outline
+(1087.20 x 846.72), none of which got through global route. The outline and
+grid that route are described in :doc:`part_routability` (runs be-4 to
+be-22). No sign-off run has been made on the partition yet.
 
 Clock tree
 ==========
@@ -44,11 +45,11 @@ kept.
 Global route
 ============
 
-Global route fails on every placement so far. Most of the overflow is
-vertical (Metal2 and Metal4): over the whole east logic column, and over the
-history macros, which wires from the register channels cross on the free
-Metal2 and Metal4 tracks of the memories. The channel mouths at the east ends
-of the two register channels overflow horizontally.
+Global route failed on every placement of the first outline. Most of the
+overflow was vertical (Metal2 and Metal4): over the whole east logic column,
+and over the history macros, which wires from the register channels cross on
+the free Metal4 tracks of the memories. The channel mouths at the east ends
+of the two register channels overflowed horizontally.
 
 Two faults of the stage were found and fixed on the way:
 
@@ -176,12 +177,11 @@ The partition therefore needs a floorplan change (the channel mouths and the
 way the window write data and read data reach the logic), not only more
 area.
 
-Not run
-=======
+Later stages on the first outline
+=================================
 
-Detailed routing, antenna repair on detailed routes, extraction, the views
-from the routed database and the sign-off runs all wait for a placement that
-routes globally without overflow. The later stages were run once on a copy of
-be-1 with the overflow allowed and four router passes, only to see that they
-run: detailed routing left 81,302 violations, fill and the GDS merge ran, and
-extraction refused the shorts (RCX-0577), so nothing from that copy counts.
+The later stages were run once on a copy of be-1 with the overflow allowed
+and four router passes, only to see that they run: detailed routing left
+81,302 violations, fill and the GDS merge ran, and extraction refused the
+shorts, so nothing from that copy counts. Run be-22 of the new outline is the
+first to route, with no router violation.

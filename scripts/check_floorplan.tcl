@@ -1,8 +1,9 @@
 # Floorplan and scan check of a placed level
 #
 # Run by the place-and-route tool from the project's root, with CHECK_LEVEL
-# (tieq_part or tieq_top), CHECK_ODB (the placed database) and CHECK_COUNTS
-# (the synthesis counts of that level). Exits 1 when a check fails or cannot
+# (tieq_part or tieq_top), CHECK_ODB (the placed database), CHECK_COUNTS
+# (the synthesis counts of that level) and CHECK_FLOORPLAN_AREA (the cell area
+# at the floorplan, after the scan swap). Exits 1 when a check fails or cannot
 # be made.
 
 set level $::env(CHECK_LEVEL)
@@ -65,6 +66,14 @@ foreach name {area_um2 macro_area_um2} {
 }
 set synth_area [expr { [dict get $counts area_um2] - [dict get $counts macro_area_um2] }]
 
+# The start utilization counts the netlist at the floorplan with its scan
+# flops, since the swap follows the floorplan at once
+set file [open $::env(CHECK_FLOORPLAN_AREA)]
+if { ![regexp {area_um2\s+([0-9.]+)} [read $file] -> start_area] } {
+  give_up "counts: $::env(CHECK_FLOORPLAN_AREA) has no area_um2"
+}
+close $file
+
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
@@ -102,14 +111,15 @@ foreach row [$block getRows] {
 if { $row_area <= 0 } {
   give_up "utilization: the database has no rows"
 }
-set start [expr { 100.0 * $synth_area / $row_area }]
+set start [expr { 100.0 * $start_area / $row_area }]
 set placed [expr { 100.0 * $cell_area / $row_area }]
 # The partition's outline is sized for its start utilization, the top's by
 # the strip, so only the partition has a start target
 if { $level eq "tieq_part" } {
   set start_range [setting CHECK_START_UTILIZATION]
   report utilization:start [expr { $start >= [lindex $start_range 0] && $start <= [lindex $start_range 1] }] \
-    [format "%.1f %% (synthesized %.0f um2 over %.0f um2 of rows), target %s %%" $start $synth_area $row_area $start_range]
+    [format "%.1f %% (%.0f um2 at the floorplan with scan flops, %.0f um2 synthesized, over %.0f um2 of rows), target %s %%" \
+      $start $start_area $synth_area $row_area $start_range]
 }
 report utilization:placed [expr { $placed <= [setting CHECK_MAX_UTILIZATION] }] \
   [format "%.1f %% (%.0f um2 placed), at most %s %%" $placed $cell_area [setting CHECK_MAX_UTILIZATION]]
@@ -216,7 +226,7 @@ if { $level eq "tieq_part" } {
   if { [llength $column] != 4 } {
     lappend faults "[llength $column] macros, wanted 4"
   }
-  set core_x0 [expr { [$core xMin] / $dbu }]
+  set column_x0 [expr { [$core xMin] / $dbu + [setting MACRO_WEST_LANE] }]
   set wanted {MX R0 MX R0}
   set gaps [list [setting MACRO_CHANNEL] [setting MACRO_BACK_GAP] [setting MACRO_CHANNEL]]
   foreach macro $column orient $wanted {
@@ -226,8 +236,8 @@ if { $level eq "tieq_part" } {
     if { [$macro getOrient] ne $orient } {
       lappend faults "[$macro getName] is [$macro getOrient], wanted $orient"
     }
-    if { abs([lindex [box $macro] 0] - $core_x0) > 0.01 } {
-      lappend faults "[$macro getName] is not on the west core edge"
+    if { abs([lindex [box $macro] 0] - $column_x0) > 0.01 } {
+      lappend faults "[$macro getName] is not [setting MACRO_WEST_LANE] um east of the west core edge"
     }
   }
   for { set index 0 } { $index < [llength $column] - 1 } { incr index } {

@@ -16,7 +16,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
   -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# A stack as wide as the strap closed about seven tracks of Metal2 and of
+# Metal4 at every strap, a tenth of the vertical tracks. One cut column on the
+# routing tracks closes about one, and carries a row's current many times over.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_STACK_COLUMNS) \
+  -ongrid {Metal2 Metal3 Metal4 Metal5}
 
 # Memories: their supply pins stand upright on Metal4, so Metal5 straps cross
 # them and join the TopMetal1 straps above

@@ -60,13 +60,16 @@ set hub_y0 $part_y
 set memory_master [[lindex $memories 0 1] getMaster]
 set memory_width [expr { [$memory_master getWidth] / double($dbu) }]
 set memory_height [expr { [$memory_master getHeight] / double($dbu) }]
+# The gaps are sized by the wires that cross the top row in each of them, so
+# the west gap is the widest and the east gap takes what is left.
 set column_gap $::env(TOP_BANK_COLUMN_GAP)
-set side [expr { ($hub_x1 - $hub_x0 - 2 * $memory_width - $column_gap) / 2.0 }]
-if { $side < 0 } {
+set west_gap $::env(TOP_BANK_WEST_GAP)
+set east_gap [expr { $hub_x1 - $hub_x0 - 2 * $memory_width - $column_gap - $west_gap }]
+if { $east_gap < 0 } {
   utl::error FLW 952 "The bank's two columns do not fit in the hub ([expr { $hub_x1 - $hub_x0 }] um)."
 }
-set column_x [list [snap [expr { $hub_x0 + $side }] 0.48] \
-  [snap [expr { $hub_x1 - $side - $memory_width }] 0.48]]
+set column_x [list [snap [expr { $hub_x0 + $west_gap }] 0.48] \
+  [snap [expr { $hub_x0 + $west_gap + $memory_width + $column_gap }] 0.48]]
 set row_y0 [snap [expr { $hub_y0 + $::env(TOP_BANK_SOUTH_CHANNEL) }] 0.42]
 set row_y1 [snap [expr { $row_y0 + $memory_height + $::env(MACRO_BACK_GAP) }] 0.42]
 set row_y2 [snap [expr { $row_y1 + $memory_height + $::env(MACRO_CHANNEL) }] 0.42]

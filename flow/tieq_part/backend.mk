@@ -15,8 +15,11 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
-export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Metal2 keeps less than at placement, since the cells no longer move. The
+# gcell size is the router's, for the gcells that memory edges cut.
+export ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/part_route_global.tcl
+export GRT_GCELL_SIZE = 7.2
 export PORT_DIODE_CELL = sg13g2_antennanp
 
 # Detailed route and antennas

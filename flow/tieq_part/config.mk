@@ -24,11 +24,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS ?= slow fast
 
 # Floorplan: outline derived in the floorplan document
-export DIE_AREA = 0 0 1087.20 846.72
-export CORE_AREA = 4.80 3.78 1082.40 842.94
+export DIE_AREA = 0 0 1136.64 892.08
+export CORE_AREA = 4.80 3.78 1131.84 888.30
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
-export ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3
+export ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
@@ -43,8 +43,14 @@ export PIN_LAYER_HORIZONTAL = Metal3
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_macros.tcl
 export MACRO_PLACE_HALO = 5 5
-export MACRO_CHANNEL = 40
+# The channel height puts the column's top edge 0.6 um above a line of the
+# router's 7.2 um gcells, and the lane its west edge 0.48 um past one, so that
+# no gcell along those edges is left with a sliver of tracks.
+export MACRO_CHANNEL = 57.87
 export MACRO_BACK_GAP = 10
+export MACRO_MOUTH_DEPTH = 40
+export MACRO_WEST_LANE = 24.48
+export ROW_MIN_WIDTH = 20
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 
 # Power grid
@@ -52,6 +58,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
 export PDN_TM1_WIDTH = 3.0
 export PDN_TM1_PITCH = 60.0
 export PDN_TM1_OFFSET = 15.0
+export PDN_STACK_COLUMNS = 1
 export PDN_M5_WIDTH = 2.0
 export PDN_M5_PITCH = 25.0
 export PDN_M5_OFFSET = 6.0

@@ -25,11 +25,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS ?= slow fast
 
 # Floorplan: the 5:1 strip derived in the floorplan document
-export DIE_AREA = 0 0 5575.68 1115.10
-export CORE_AREA = 4.80 3.78 5570.88 1111.32
+export DIE_AREA = 0 0 5802.72 1160.46
+export CORE_AREA = 4.80 3.78 5797.92 1156.68
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
-export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.3 TopMetal1 0.05
+export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.3 TopMetal1 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
@@ -48,7 +48,8 @@ export TOP_WEST_END = 125.76
 export TOP_PART_CHANNEL = 29.76
 export TOP_SOUTH_BAND = 158.76
 export TOP_NORTH_BAND = 109
-export TOP_BANK_COLUMN_GAP = 60
+export TOP_BANK_WEST_GAP = 96
+export TOP_BANK_COLUMN_GAP = 64
 export TOP_BANK_SOUTH_CHANNEL = 30
 export MACRO_CHANNEL = 40
 export MACRO_BACK_GAP = 10
