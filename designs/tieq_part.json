@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_smp",
+      "+test=reset_ahb",
+      "+test=relock",
+      "+test=latency",
+      "+test=loads",
+      "+test=phases",
+      "+test=rounding",
+      "+test=monitor",
+      "+test=reset_ahb +seed=2",
+      "+test=loads +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

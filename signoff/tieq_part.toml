@@ -24,6 +24,10 @@ vars = { TIEQ_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The bank's memory at the top, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Partition port budgets, from the specification's Partition port budgets.
 # The first entry that names a port binds it, so the scan ports come first.
 [[timing.port]]

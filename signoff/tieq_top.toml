@@ -4,7 +4,7 @@ design = "designs/tieq_top.json"
 
 # The partition's views: the placement's abstract until the routed views exist
 [vars]
-part_views = "build/flow/tieq_part/results/ihp-sg13g2/tieq_part/base"
+part_views = "build/backend/tieq_part/views"
 # The routed layout; CI points layout_def at the placed DEF for its layout checks
 layout_def = "build/backend/tieq_top/views/final.def"
 
@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "tieq_part"
 lef = "$part_views/tieq_part.lef"
-gds = "$part_views/tieq_part.gds"
+gds = "$part_views/final.gds"
 lib = { slow = "$part_views/tieq_part_slow.lib", typical = "$part_views/tieq_part_typ.lib", fast = "$part_views/tieq_part_fast.lib" }
 
 [[inserted]]

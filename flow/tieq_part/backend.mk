@@ -14,6 +14,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/part_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
+# Extraction reads long nets' loads up to a third over the global route's
+# estimate (a history read register at 334 fF, and with a 20% margin two
+# repair buffers at 317 fF, against the 300 fF limit), so load repair keeps a
+# margin of 40% on capacitance.
+export CAP_MARGIN = 40
+
 # Global route
 # Metal2 keeps less than at placement, since the cells no longer move. The
 # gcell size is the router's, for the gcells that memory edges cut.
