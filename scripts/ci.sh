@@ -41,7 +41,7 @@ signoff_step() {
 }
 
 # Function
-signoff_step function_top signoff/tieq_top.toml --only lock,design,bench,mutants
+signoff_step function_top signoff/tieq_top.toml --only lock,design,bench,coverage,mutants
 
 # Memories
 step withdrawn_selftest make check-withdrawn-selftest
