@@ -352,13 +352,13 @@ the mean height of its pins lies above the middle of the strip.
      - Height
      - Half the tracks
    * - north
-     - 161
-     - 148
+     - 155
+     - 158
      - 109.62
      - 261
    * - south
-     - 352
-     - 285
+     - 376
+     - 292
      - 158.76
      - 377
 
@@ -371,8 +371,9 @@ and the count on that placement gave 369 wires west of the hub, 2.5% over its
 360 wires. At 2.38 wires per um that needs 155 um, so the band was made 42
 rows (158.76 um) high. The count puts every AHB wire whose pins lie low on the
 west edge in the south band, so it is somewhat high. The figures above are
-from run top-21 of the run table, whose global route shows no overflow in
-either band.
+from run top-25 of the run table, on the routed partition's views. The south
+band west of the hub is at its limit there, and the routed top (tb-11) has no
+global-route overflow in either band.
 
 Partitions and profile bank
 ---------------------------
@@ -422,6 +423,12 @@ keeps 5% of them in reserve rather than the 30% of Metal2, Metal3 and Metal5.
 Metal4 keeps 10%. It carries no pin access, the top uses 16% of it, and in
 the gaps, which hold no cells, it is the main north-south layer.
 
+After the clock tree the cells no longer move, and the global route keeps
+10% of Metal2, 20% of Metal3 and Metal5, and 5% of Metal4 and TopMetal1. The
+repairs after the first global route put a few hundred hold buffers at the
+bank's inputs, in the channel mouths and the gaps, so the top is routed again
+in full once they are placed (:doc:`../runs/top_backend`).
+
 Pins
 ----
 
@@ -462,10 +469,28 @@ The top's own regions (west end, hub, bands and channels) have Metal1 rails
 and 3.0 um TopMetal1 straps at 60 um. TopMetal2 straps of 10 um at a 150 um
 pitch run the whole strip for each rail, about 6.7% of the height per rail,
 and reach the east and west die edges, where the chip's grid feeds them. They
-are the top's supply pins. A macro grid joins them to the partitions'
+are the top's supply pins. As in the partition, the rails reach the
+TopMetal1 straps through via stacks of one cut column on the routing tracks,
+which leaves the gaps between the bank's columns their vertical tracks. A
+macro grid joins them to the partitions'
 TopMetal1 pins by vias alone, and the bank macros get Metal5 straps across
 their Metal4 pins as in the partition. The IR-drop share at the top is 1.8%,
 to the partitions' pins, and it has not been analysed yet.
+
+Clock tree
+----------
+
+The ``clk_smp`` trunk runs from its pin at the middle of the north edge along
+the north band. Each partition's timing view gives its internal tree as the
+insertion delay of its clock pin (about 1.6 ns at the slow corner and
+0.73 ns at the fast corner), and the top's tree is built against it. The
+partitions' clock pins are therefore fed from near the root, and the top's
+registers and the bank macros come about that much later, so that the
+registers on the two sides of a partition port are clocked within about
+half a nanosecond of each other at the slow corner and 0.15 ns at the fast
+corner. ``hclk`` has a small tree of its own
+at the west end, where all its 99 registers stand. The figures of the routed
+top are in :doc:`../runs/top_backend`.
 
 Scan
 ----

@@ -88,3 +88,74 @@ grt-part: $(PART_BACKEND)/grt.done
 route-part: $(PART_BACKEND)/route.done
 final-part: $(PART_BACKEND)/final.done
 views-part: $(PART_BACKEND)/views.done
+
+# Back end of the top, from its placed database to the files for sign-off
+
+TOP_BACKEND ?= $(BACKEND_BUILD)/tieq_top
+TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/tieq_top/base
+TOP_VIEWS = $(TOP_BACKEND)/views
+TOP_PLACED = $(FLOW_BUILD)/tieq_top/results/ihp-sg13g2/tieq_top/base
+
+top_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tieq_top/backend.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_BACKEND) \
+  FLOW_NETLIST=$(CURDIR)/$(TOP_NETLIST) FLOW_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
+  TOP_BUDGET_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \
+  YOSYS_EXE=/bin/false $(TOP_BACKEND_ARGS)
+
+# $(1) stage, $(2) files, $(3) key of the stage before
+define top_backend_key
+$(TOP_BACKEND)/$(1).key: FORCE $(2) $(3)
+	@mkdir -p $$(dir $$@)
+	@{ echo "$(2)"; sha256sum $(2) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_backend_key,import,$(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_SDC)))
+$(eval $(call top_backend_key,cts,flow/tieq_top/config.mk flow/tieq_top/backend.mk \
+  flow/scripts/top_cts.tcl,$(TOP_BACKEND)/import.key))
+$(eval $(call top_backend_key,grt,flow/scripts/top_route_global.tcl flow/scripts/top_block_diodes.tcl flow/scripts/top_route_again.tcl \
+  $(FLOW_COMMON),$(TOP_BACKEND)/cts.key))
+$(eval $(call top_backend_key,route,tools/routed_repair.tcl,$(TOP_BACKEND)/grt.key))
+$(eval $(call top_backend_key,final,,$(TOP_BACKEND)/route.key))
+
+# Placed database
+$(TOP_BACKEND)/import.done: $(TOP_BACKEND)/import.key $(FLOW_BUILD)/tieq_top/place.done
+	mkdir -p $(TOP_BACKEND_RESULTS)
+	cp $(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_BACKEND_RESULTS)/
+	cp $(TOP_SDC) $(TOP_BACKEND)/flow.sdc
+	touch $@
+
+# Clock tree
+$(TOP_BACKEND)/cts.done: $(TOP_BACKEND)/cts.key $(TOP_BACKEND)/import.done
+	$(top_backend_orfs) do-cts
+	touch $@
+
+# Global route, with the diodes at the partitions' pins and antenna repair
+$(TOP_BACKEND)/grt.done: $(TOP_BACKEND)/grt.key $(TOP_BACKEND)/cts.done
+	$(top_backend_orfs) do-grt
+	touch $@
+
+# Detailed route, antenna repair and fillers
+$(TOP_BACKEND)/route.done: $(TOP_BACKEND)/route.key $(TOP_BACKEND)/grt.done
+	$(top_backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final report, extraction, and the GDS with the partitions and memories merged
+$(TOP_BACKEND)/final.done: $(TOP_BACKEND)/final.key $(TOP_BACKEND)/route.done
+	$(top_backend_orfs) do-finish
+	$(top_backend_orfs) do-gds
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_VIEWS)/final.def
+	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_VIEWS)/final.gds
+	cp $(TOP_BACKEND_RESULTS)/6_final.v $(TOP_VIEWS)/final.v
+	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(TOP_VIEWS)/final.spef
+	touch $@
+
+.PHONY: import-top cts-top grt-top route-top final-top
+import-top: $(TOP_BACKEND)/import.done
+cts-top: $(TOP_BACKEND)/cts.done
+grt-top: $(TOP_BACKEND)/grt.done
+route-top: $(TOP_BACKEND)/route.done
+final-top: $(TOP_BACKEND)/final.done

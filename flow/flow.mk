@@ -83,14 +83,17 @@ abstract-part: $(FLOW_BUILD)/tieq_part/abstract.done
 
 # Top
 
+# The top is placed against the routed partition's views, which the
+# partition's back end (backend.mk) writes
+PART_VIEWS_DIR = build/backend/tieq_part/views
 TOP_FILES = flow/tieq_top/config.mk $(FLOW_COMMON)
-$(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),$(FLOW_BUILD)/tieq_part/abstract.key))
+$(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),build/backend/tieq_part/views.key))
 $(eval $(call flow_key,tieq_top,floorplan,$(FLOW_FLOORPLAN) flow/scripts/top_pins.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl,$(FLOW_BUILD)/tieq_top/netlist.key))
 $(eval $(call flow_key,tieq_top,place,$(FLOW_PLACE) flow/scripts/top_global_place.tcl,$(FLOW_BUILD)/tieq_top/floorplan.key))
 $(eval $(call flow_key,tieq_top,route_estimate,flow/scripts/route_estimate.tcl flow/scripts/band_wires.tcl,$(FLOW_BUILD)/tieq_top/place.key))
 
-$(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key $(FLOW_BUILD)/tieq_part/abstract.done
+$(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key build/backend/tieq_part/views.done
 	mkdir -p $(call flow_results,tieq_top)
 	cp $(TOP_NETLIST) $(call flow_results,tieq_top)/1_2_yosys.v
 	cp $(TOP_SDC) $(call flow_results,tieq_top)/1_2_yosys.sdc
@@ -117,7 +120,7 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-  $(CURDIR)/$(call flow_results,tieq_part)/tieq_part.lef
+  $(CURDIR)/$(PART_VIEWS_DIR)/tieq_part.lef
 
 # $(1) level, $(2) stage
 define flow_def
@@ -140,7 +143,7 @@ $(FLOW_BUILD)/tieq_part/3_place.png: $(PART_DEF)
 
 TOP_DEF = $(call flow_results,tieq_top)/3_place.def
 TOP_MAP = $(PYTHON) flow/scripts/placement_map.py --def $(TOP_DEF) \
-  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(call flow_results,tieq_part)/tieq_part.lef \
+  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(PART_VIEWS_DIR)/tieq_part.lef \
   --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 $(FLOW_BUILD)/tieq_top/3_place.png: $(TOP_DEF)
 	$(TOP_MAP) --width $(PICTURE_WIDTH) --output $@

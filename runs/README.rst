@@ -288,6 +288,132 @@ read "not run". Area is the die, with the placed standard-cell area after it.
      - not run
      - 6,733,824
      - Metal5 reserve 0.2 (not kept)
+   * - top-23
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 32
+     - not run
+     - 6,733,824
+     - placed against the routed partition's views of be-22
+   * - top-24
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 42
+     - not run
+     - 6,733,824
+     - TopMetal1 via stacks of one cut column
+   * - top-25
+     - placed, global route
+     - 0.00
+     - 0.00
+     - not run
+     - 7
+     - not run
+     - 6,733,824
+     - the partition's views of its next back-end run
+   * - tb-1
+     - global route
+     - not read
+     - not read
+     - repaired at global route
+     - 20 (29)
+     - not run
+     - 6,733,824
+     - top-23, the placement's reserves
+   * - tb-2
+     - global route
+     - not read
+     - not read
+     - repaired at global route
+     - 5 (4)
+     - not run
+     - 6,733,824
+     - Metal2 0.2, Metal3 0.25 and Metal5 0.25 at global route
+   * - tb-3
+     - global route
+     - not read
+     - not read
+     - repaired at global route
+     - 6 (1)
+     - not run
+     - 6,733,824
+     - top-24
+   * - tb-4
+     - global route
+     - not read
+     - not read
+     - repaired at global route
+     - 964 (941)
+     - not run
+     - 6,733,824
+     - lower reserves over the hub by region (not kept)
+   * - tb-5
+     - global route
+     - 0.00
+     - 0.00
+     - repaired at global route
+     - 3 (0)
+     - not run
+     - 6,733,824
+     - Metal2 0.1, Metal3 0.2 and Metal4 0.05
+   * - tb-6
+     - global route
+     - -0.40
+     - -0.90
+     - -0.01
+     - 4
+     - not run
+     - 6,733,824
+     - a full route after the repairs
+   * - tb-7
+     - global route
+     - 0.00
+     - 0.00
+     - no violation (worst +0.11 ns)
+     - 2
+     - not run
+     - 6,733,824
+     - repair and incremental route after the full route
+   * - tb-8
+     - global route
+     - 0.00
+     - 0.00
+     - no violation (worst +0.11 ns)
+     - not read
+     - not run
+     - 6,733,824
+     - Metal5 0.2
+   * - tb-9
+     - routed, final
+     - -0.12
+     - -0.12
+     - no violation (worst +0.09 ns)
+     - 0
+     - 0
+     - 6,733,824
+     - top-25, a last full route after that repair
+   * - tb-10
+     - routed, final
+     - 0.00
+     - 0.00
+     - no violation (worst +0.13 ns)
+     - 0
+     - 0
+     - 6,733,824
+     - load repair with 40% capacitance margin, repair on the extracted routes
+   * - tb-11
+     - routed, final, files for sign-off
+     - 0.00
+     - 0.00
+     - no violation (worst +0.13 ns)
+     - 0
+     - 0
+     - 6,733,824 / 232,031
+     - 0.45 ns of setup in hand on the extracted routes
 
 Runs be-4 to be-22 are the partition's back end (``make grt-part``, and for
 be-22 ``make route-part views-part``) from a placement made with the same
@@ -308,6 +434,16 @@ and part-5 for the current one. Every run made
 in the build itself passed ``make check-floorplan``, and its failure on a bad
 database is recorded in :doc:`check_floorplan_bad_input`.
 
+Runs tb-1 to tb-11 are the top's back end (``make grt-top``, and from tb-9
+on ``make route-top final-top``) on the placement of the run named in their
+row, top-24 from tb-3 and top-25 from tb-9. Their overflow is the one left
+for detailed routing, with that of the first global route in brackets where
+it differs, and WNS and hold are read at global route up to tb-8 and on the
+extracted routes from tb-9. Sign-off's own timing of tb-9 to tb-11 is in
+:doc:`top_backend`, and tb-11 passes its routing, slack, clocks and
+electrical checks. Area of tb-11 is the die, with the top's own routed
+standard-cell area after it.
+
 Records: :doc:`part_read_registers`, :doc:`top_hub_congestion`,
 :doc:`top_hub_placement`, :doc:`check_floorplan_bad_input`,
-:doc:`part_backend`, :doc:`part_routability`.
+:doc:`part_backend`, :doc:`part_routability`, :doc:`top_backend`.

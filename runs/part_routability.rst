@@ -216,6 +216,5 @@ Not run
 
 The sign-off command was not run on the routed partition, so its DRC, LVS,
 antenna, IR-drop and timing checks at sign-off are still open. The top has
-not gone past placement, and its 9 tracks of overflow remain. The routed
-partition's views are in the back-end build, but the top still reads the
-abstract of the placed partition.
+since been placed against the routed partition's views and routed, with no
+overflow left (:doc:`top_backend`).

@@ -18,7 +18,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) \
   -pitch $::env(PDN_TM1_PITCH) -offset $::env(PDN_TM1_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) \
   -pitch $::env(PDN_TM2_PITCH) -offset $::env(PDN_TM2_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# One cut column on the routing tracks, as in the partition: a stack as wide
+# as the strap closed about seven Metal2 and Metal4 tracks at each strap, and
+# the gap between the bank's columns ran short of vertical tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_STACK_COLUMNS) \
+  -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Blocks and memories by their masters

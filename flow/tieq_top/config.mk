@@ -3,7 +3,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEMORY = RM_IHPSG13_1P_256x32_c2_bm_bist
-PARTITION = $(PROJECT_DIR)/build/flow/tieq_part/results/ihp-sg13g2/tieq_part/base
+PARTITION = $(PROJECT_DIR)/build/backend/tieq_part/views
 
 export DESIGN_NAME = tieq_top
 export DESIGN_NICKNAME = tieq_top
@@ -15,9 +15,9 @@ export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 export FLOW_SDC_FILE = $(FLOW_SDC)
 
-# Bank macros, the partition's abstract, and corners
+# Bank macros, the routed partition's views, and corners
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(MEMORY).lef $(PARTITION)/tieq_part.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(MEMORY).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(MEMORY).gds $(PARTITION)/final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib $(PARTITION)/tieq_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(MEMORY)_fast_1p32V_m55C.lib $(PARTITION)/tieq_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib $(PARTITION)/tieq_part_typ.lib
@@ -60,6 +60,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PDN_TM1_WIDTH = 3.0
 export PDN_TM1_PITCH = 60.0
 export PDN_TM1_OFFSET = 15.0
+export PDN_STACK_COLUMNS = 1
 export PDN_TM2_WIDTH = 10.0
 export PDN_TM2_PITCH = 150.0
 export PDN_TM2_OFFSET = 40.0
