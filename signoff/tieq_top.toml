@@ -34,6 +34,14 @@ name = "tieq_part"
 lef = "$part_views/tieq_part.lef"
 gds = "$part_views/final.gds"
 lib = { slow = "$part_views/tieq_part_slow.lib", typical = "$part_views/tieq_part_typ.lib", fast = "$part_views/tieq_part_fast.lib" }
+# The partition's own whole run, in which DRC and LVS passed on this GDS
+report = "build/signoff/tieq_part/report.json"
+
+# The kit's extra rules run on one core each and take over an hour on the
+# 6.7 mm2 strip; a release of over 10,000 cells leaves them out too, and the
+# partition's own run checks them on its layout
+[decks]
+extra_rules = false
 
 [[inserted]]
 hold = { scan_en = 0 }
