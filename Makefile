@@ -138,3 +138,13 @@ check-withdrawn-selftest:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Sign-off of both levels, from the netlists to the GDS: the partition's run
+# comes first, since the top's reads its report. Each miss is listed in
+# signoff/pending.
+.PHONY: signoff
+signoff:
+	$(MAKE) views-part final-top
+	signoff run signoff/tieq_part.toml
+	signoff run signoff/tieq_top.toml
+	$(MAKE) check-withdrawn reset-x reset-x-placed scan-shift equiv

@@ -57,11 +57,12 @@ step reset_x_netlist make reset-x-netlist
 
 # Layout at full size, as far as it goes
 step place_part make place-part
-step abstract_part make abstract-part
 step route_part make views-part
 signoff_step routed_part signoff/tieq_part.toml --only routing,antenna,slack,clocks,electrical
 step place_top make place-top
 step route_estimate_top make route-estimate-top
+step route_top make final-top
+signoff_step routed_top signoff/tieq_top.toml --only routing,antenna,slack,clocks,electrical
 step placed_def make placed-def
 step withdrawn make check-withdrawn
 
