@@ -76,6 +76,33 @@ out-of-range bits open, so the held read data could not be settled either
 way. Once the read-back picks its slice one-hot (commit 2d5d358), the top is
 proved equal in 2 s, in CI's trial run as well as by hand.
 
+Routed netlists
+===============
+
+The last netlist of each level's flow, written with the routed layout, was
+proved equal to the RTL with scan held off, on commit ad0e918:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Command
+     - Result
+     - Wall time
+   * - Partition
+     - ``build/backend/tieq_part/views/final.v``
+     - ``make equiv-part EQUIV_NETLIST_PART=...``
+     - equal, with ``scan_en`` held at 0 and the scan outputs taken off
+     - 19 s
+   * - Top
+     - ``build/backend/tieq_top/views/final.v``
+     - ``make equiv-top EQUIV_NETLIST_TOP=...``
+     - equal, likewise, 10 boxes at their pins
+     - 3 s
+
+CI runs both after routing.
+
 Altered netlist
 ===============
 
@@ -122,6 +149,5 @@ so far.
 Not checked
 ===========
 
-- No placed or routed netlist of either level.
 - Scan shift paths, clock-domain crossings and glitches, which other checks
   cover.

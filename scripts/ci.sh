@@ -83,6 +83,8 @@ step scan_shift_top make scan-shift-top
 # Equivalence of the netlists with the RTL
 step equiv_part make equiv-part
 step equiv_top make equiv-top
+step equiv_part_routed make equiv-part EQUIV_NETLIST_PART=build/backend/tieq_part/views/final.v
+step equiv_top_routed make equiv-top EQUIV_NETLIST_TOP=build/backend/tieq_top/views/final.v
 
 echo
 if [ "$failed" -gt 0 ]; then
