@@ -72,8 +72,9 @@ testbench run or flow run that covers it. Bench runs are named by their
      - high
      - Band heights from a per-band wire list held to half the horizontal
        tracks; one lane bus each way; shared return buses.
-     - the top's global route (runs/), and the wire list in the floorplan
-       document
+     - the top's global route with no overflow and its detailed route with
+       no violation (runs/top_backend.rst), and the wire list in the
+       floorplan document
    * - R8
      - The profile load had no spare cycle with a transport register in the
        south band.
@@ -88,7 +89,8 @@ testbench run or flow run that covers it. Bench runs are named by their
      - medium
      - TopMetal2 straps of about 6% of the height per rail, sources at the
        east and west ends.
-     - the top's sign-off ir check (not yet run)
+     - the top's sign-off ir check with sources at the strap ends only:
+       1.23% at 168 mW (runs/signoff_top.rst)
    * - R10
      - A partition test_mode input would drive nothing.
      - low

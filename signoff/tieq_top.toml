@@ -49,6 +49,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# The chip's grid continues the TopMetal2 straps at the strip's east and west
+# edges, so the top is fed there alone (both ends of each 10 um strap)
+[power]
+sources.VDD = [["TopMetal2", 1.0, 118.78], ["TopMetal2", 5801.72, 118.78], ["TopMetal2", 1.0, 268.78], ["TopMetal2", 5801.72, 268.78], ["TopMetal2", 1.0, 418.78], ["TopMetal2", 5801.72, 418.78], ["TopMetal2", 1.0, 568.78], ["TopMetal2", 5801.72, 568.78], ["TopMetal2", 1.0, 718.78], ["TopMetal2", 5801.72, 718.78], ["TopMetal2", 1.0, 868.78], ["TopMetal2", 5801.72, 868.78], ["TopMetal2", 1.0, 1018.78], ["TopMetal2", 5801.72, 1018.78]]
+sources.VSS = [["TopMetal2", 1.0, 43.78], ["TopMetal2", 5801.72, 43.78], ["TopMetal2", 1.0, 193.78], ["TopMetal2", 5801.72, 193.78], ["TopMetal2", 1.0, 343.78], ["TopMetal2", 5801.72, 343.78], ["TopMetal2", 1.0, 493.78], ["TopMetal2", 5801.72, 493.78], ["TopMetal2", 1.0, 643.78], ["TopMetal2", 5801.72, 643.78], ["TopMetal2", 1.0, 793.78], ["TopMetal2", 5801.72, 793.78], ["TopMetal2", 1.0, 943.78], ["TopMetal2", 5801.72, 943.78], ["TopMetal2", 1.0, 1093.78], ["TopMetal2", 5801.72, 1093.78]]
+
 # Clock-domain crossings, all of the AHB handshake and the resets
 [[crossing]]
 scheme = "synchroniser"
