@@ -147,4 +147,33 @@ signoff:
 	$(MAKE) views-part final-top
 	signoff run signoff/tieq_part.toml
 	signoff run signoff/tieq_top.toml
-	$(MAKE) check-withdrawn reset-x reset-x-placed scan-shift equiv
+	$(MAKE) check-withdrawn reset-x reset-x-placed scan-shift equiv flat-timing
+
+# Flat timing across the hierarchy: the routed top with the routed
+# partition's netlist and parasitics under each instance, in both modes at
+# the slow and fast corners. The flow's parasitics are one extraction, read
+# at both corners.
+FLAT = $(BUILD)/flat
+FLAT_INPUTS = FLAT_PART_NETLIST=build/backend/tieq_part/views/final.v \
+  FLAT_TOP_NETLIST=build/backend/tieq_top/views/final.v \
+  FLAT_TOP_SPEF=build/backend/tieq_top/views/final.spef \
+  FLAT_PART_SPEF=build/backend/tieq_part/views/final.spef
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  mkdir -p $(FLAT)/$$mode-$$corner; \
+	  env $(FLAT_INPUTS) TIEQ_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/tieq_top.sdc \
+	    FLAT_OUT=$(FLAT)/$$mode-$$corner $(PNR_EXE) -exit scripts/flat_timing.tcl \
+	    > $(FLAT)/$$mode-$$corner/flat.log 2>&1; \
+	  grep '^FLAT-TIMING' $(FLAT)/$$mode-$$corner/flat.log || { tail -5 $(FLAT)/$$mode-$$corner/flat.log; exit 1; }; \
+	  grep -q '^FLAT-TIMING PASS' $(FLAT)/$$mode-$$corner/flat.log || exit 1; \
+	done; done
+
+# The check must fail on constraints whose sample clock is cut to 3 ns
+flat-timing-selftest:
+	mkdir -p $(FLAT)/selftest
+	sed 's/set smp_period 6.666/set smp_period 3.0/' constraints/tieq_top.sdc > $(FLAT)/selftest/cut_period.sdc
+	env $(FLAT_INPUTS) TIEQ_MODE=func FLAT_CORNER=slow FLAT_SDC=$(FLAT)/selftest/cut_period.sdc \
+	  FLAT_OUT=$(FLAT)/selftest $(PNR_EXE) -exit scripts/flat_timing.tcl > $(FLAT)/selftest/flat.log 2>&1; \
+	  test $$? -ne 0 && grep '^FLAT-TIMING FAIL' $(FLAT)/selftest/flat.log

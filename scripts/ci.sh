@@ -63,6 +63,8 @@ step place_top make place-top
 step route_estimate_top make route-estimate-top
 step route_top make final-top
 signoff_step routed_top signoff/tieq_top.toml --only routing,antenna,slack,clocks,electrical
+step flat_timing make flat-timing
+step flat_timing_selftest make flat-timing-selftest
 step placed_def make placed-def
 step withdrawn make check-withdrawn
 
