@@ -16,6 +16,9 @@ top level (``tieq_top``) holds four copies of one hardened partition
 description. This document covers the operation, the cycle timing, the
 floorplan and the clocking.
 
+The RTL is frozen at commit 103502c, and the outline with it: the top's die
+is 5802.72 um by 1160.46 um and the partition's 1136.64 um by 892.08 um.
+
 Parameters and names
 ====================
 

@@ -2,7 +2,7 @@
 Top sign-off, first pass
 ========================
 
-The whole sign-off run of ``tieq_top`` on commit ad0e918, made by
+The whole sign-off run of ``tieq_top`` on commit 103502c, made by
 ``signoff run signoff/tieq_top.toml --record`` after the partition's own
 whole run had passed in ``build/signoff/tieq_part`` (commit ad0e918, the same
 GDS). The layout is run tb-11 (runs/top_backend.rst). The run took about 18
@@ -51,7 +51,7 @@ level (the partition's run includes them).
 This run fed the IR analysis over the TopMetal2 pin shapes, which run the
 strip's whole length. The requirement feeds the top only where its straps
 meet the east and west edges, so the configuration now names those end points
-as sources (commit after ad0e918), and ``--only power,ir --record`` was run
+as sources (commit ce47103), and ``--only power,ir --record`` was run
 again: the drop is 1.23% (14.75 mV) at 168 mW, within the top's 1.8% share,
 and its figures replace the first ones in ``runs/signoff.csv``.
 
