@@ -17,3 +17,10 @@ SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
 # Simulation and equivalence
 SIM_RUN = $(SIM_EXE) sim
 EQUIV_RUN = $(EQUIV_EXE) --config
+
+# The team's tools must be installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "tool missing: $$tool"; exit 1; }; \
+	done
