@@ -21,6 +21,6 @@ EQUIV_RUN = $(EQUIV_EXE) --config
 # The team's tools must be installed
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "tool missing: $$tool"; exit 1; }; \
 	done
