@@ -24,3 +24,7 @@ check-tools:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "tool missing: $$tool"; exit 1; }; \
 	done
+
+# Extraction settings that the flow's layer script sources at every stage
+EXTRACTION_SETUP_FILE = tools/extraction.tcl
+export EXTRACTION_SETUP = $(CURDIR)/$(EXTRACTION_SETUP_FILE)
