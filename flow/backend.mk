@@ -4,7 +4,19 @@
 # own, so that a new placement only takes effect through the import stage.
 
 BACKEND_BUILD = build/backend
-BACKEND_CORES ?= 4
+
+# Parasitics of a routed level at each corner, each with its own rules
+# $(1) routed database, $(2) folder of the SPEF files
+define extract_corners
+	for corner in slow typ fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2)/final_$$corner.spef RCX_RULES=$(CURDIR)/$(RC_DIR)/$$corner.rules \
+	    $(PNR_EXE) -threads $(BACKEND_CORES) -exit flow/scripts/extract_corner.tcl > $(2)/extract_$$corner.log 2>&1 \
+	    || { tail -5 $(2)/extract_$$corner.log; exit 1; }; \
+	  test -s $(2)/final_$$corner.spef || exit 1; \
+	done
+endef
+BBACKEND_CORES ?= 4
 PART_BACKEND ?= $(BACKEND_BUILD)/tieq_part
 PART_BACKEND_RESULTS = $(PART_BACKEND)/results/ihp-sg13g2/tieq_part/base
 PART_VIEWS = $(PART_BACKEND)/views
@@ -16,7 +28,7 @@ part_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(CURDIR)/$(PART_NETLIST) FLOW_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
   PART_BUDGET_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \
-  YOSYS_EXE=/bin/false $(PART_BACKEND_ARGS)
+  RCX_RULES=$(RC_RULES) YOSYS_EXE=/bin/false $(PART_BACKEND_ARGS)
 
 # $(1) stage, $(2) files, $(3) key of the stage before
 define backend_key
@@ -31,8 +43,8 @@ $(eval $(call backend_key,cts,flow/tieq_part/config.mk flow/tieq_part/backend.mk
   flow/scripts/part_cts.tcl,$(PART_BACKEND)/import.key))
 $(eval $(call backend_key,grt,flow/scripts/part_route_global.tcl flow/scripts/part_port_diodes.tcl \
   $(FLOW_COMMON),$(PART_BACKEND)/cts.key))
-$(eval $(call backend_key,route,,$(PART_BACKEND)/grt.key))
-$(eval $(call backend_key,final,,$(PART_BACKEND)/route.key))
+$(eval $(call backend_key,route,tools/routed_repair.tcl,$(PART_BACKEND)/grt.key))
+$(eval $(call backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/typ.rules $(RC_DIR)/fast.rules,$(PART_BACKEND)/route.key))
 $(eval $(call backend_key,views,flow/scripts/part_views.tcl,$(PART_BACKEND)/final.key))
 
 # Placed database
@@ -66,6 +78,7 @@ $(PART_BACKEND)/final.done: $(PART_BACKEND)/final.key $(PART_BACKEND)/route.done
 	cp $(PART_BACKEND_RESULTS)/6_final.gds $(PART_VIEWS)/final.gds
 	cp $(PART_BACKEND_RESULTS)/6_final.v $(PART_VIEWS)/final.v
 	cp $(PART_BACKEND_RESULTS)/6_final.spef $(PART_VIEWS)/final.spef
+	$(call extract_corners,$(PART_BACKEND_RESULTS)/6_final.odb,$(PART_VIEWS))
 	touch $@
 
 # One session a corner, so that each timing model has its own corner's delays
@@ -75,7 +88,8 @@ $(PART_BACKEND)/views.done: $(PART_BACKEND)/views.key $(PART_BACKEND)/final.done
 	for corner in fast typ slow; do \
 	  $(part_backend_orfs) run CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/part_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_SDC=$(CURDIR)/$(PART_VIEWS)/views.sdc VIEWS_DIR=$(CURDIR)/$(PART_VIEWS) > /dev/null || exit 1; \
+	    VIEWS_SDC=$(CURDIR)/$(PART_VIEWS)/views.sdc VIEWS_DIR=$(CURDIR)/$(PART_VIEWS) \
+	    VIEWS_SPEF=$(CURDIR)/$(PART_VIEWS)/final_$$corner.spef > /dev/null || exit 1; \
 	  test -s $(PART_VIEWS)/tieq_part_$$corner.lib || exit 1; \
 	done
 	test -s $(PART_VIEWS)/tieq_part.lef
@@ -102,7 +116,7 @@ top_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(CURDIR)/$(TOP_NETLIST) FLOW_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
   TOP_BUDGET_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \
-  YOSYS_EXE=/bin/false $(TOP_BACKEND_ARGS)
+  RCX_RULES=$(RC_RULES) YOSYS_EXE=/bin/false $(TOP_BACKEND_ARGS)
 
 # $(1) stage, $(2) files, $(3) key of the stage before
 define top_backend_key
@@ -118,7 +132,7 @@ $(eval $(call top_backend_key,cts,flow/tieq_top/config.mk flow/tieq_top/backend.
 $(eval $(call top_backend_key,grt,flow/scripts/top_route_global.tcl flow/scripts/top_block_diodes.tcl flow/scripts/top_route_again.tcl \
   $(FLOW_COMMON),$(TOP_BACKEND)/cts.key))
 $(eval $(call top_backend_key,route,tools/routed_repair.tcl,$(TOP_BACKEND)/grt.key))
-$(eval $(call top_backend_key,final,,$(TOP_BACKEND)/route.key))
+$(eval $(call top_backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/typ.rules $(RC_DIR)/fast.rules,$(TOP_BACKEND)/route.key))
 
 # Placed database
 $(TOP_BACKEND)/import.done: $(TOP_BACKEND)/import.key $(FLOW_BUILD)/tieq_top/place.done
@@ -151,6 +165,7 @@ $(TOP_BACKEND)/final.done: $(TOP_BACKEND)/final.key $(TOP_BACKEND)/route.done
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_VIEWS)/final.gds
 	cp $(TOP_BACKEND_RESULTS)/6_final.v $(TOP_VIEWS)/final.v
 	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(TOP_VIEWS)/final.spef
+	$(call extract_corners,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_VIEWS))
 	touch $@
 
 .PHONY: import-top cts-top grt-top route-top final-top

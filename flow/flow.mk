@@ -20,9 +20,24 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
   FLOW_NETLIST=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) OR_SEED=1 \
-  YOSYS_EXE=/bin/false
+  RCX_RULES=$(RC_RULES) YOSYS_EXE=/bin/false
 
-FLOW_COMMON = flow/scripts/tracks.tcl flow/scripts/global_route_layers.tcl
+# Extraction rules of each corner: the kit's rules with the capacitance that
+# sign-off gives the corner (its SPEF files carry 1.12 at the slow corner and
+# 0.88 at the fast one). Every stage estimates and extracts at the slow one.
+RC_DIR = build/rc
+RC_KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_CAPACITANCE_slow = 1.12
+RC_CAPACITANCE_typ = 1.0
+RC_CAPACITANCE_fast = 0.88
+RC_RULES = $(CURDIR)/$(RC_DIR)/slow.rules
+
+$(RC_DIR)/%.rules: scripts/rc_corner_rules.py $(RC_KIT_RULES)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/rc_corner_rules.py $(RC_KIT_RULES) --capacitance $(RC_CAPACITANCE_$*) --output $@
+
+FLOW_COMMON = flow/scripts/tracks.tcl flow/scripts/global_route_layers.tcl \
+  flow/scripts/layer_rc.tcl $(EXTRACTION_SETUP_FILE) $(RC_DIR)/slow.rules
 FLOW_FLOORPLAN = flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
   flow/scripts/clock_gates.tcl flow/scripts/scan_swap.tcl flow/scripts/rows.tcl
 FLOW_PLACE = flow/scripts/scan_stitch.tcl flow/scripts/scan_util.tcl flow/scripts/macro_registers.tcl flow/scripts/place_repair.tcl

@@ -21,3 +21,8 @@ name = "clk_smp"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# The outline fixed at RTL freeze: 1136.64 um x 892.08 um, 62% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 1013974

@@ -86,3 +86,8 @@ max = 11
 [[goal]]
 figure = "bench_profile_load_cycles"
 max = 5
+
+# The outline fixed at RTL freeze: 5802.72 um x 1160.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 6733825

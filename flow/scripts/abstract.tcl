@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # The constraints without their driving cells, which would count the port's
 # driver into every arc of the view
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]

@@ -9,9 +9,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # The constraints without their driving cells, which would count the port's
 # driver into every arc of the model
 read_sdc $::env(VIEWS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEWS_SPEF)
 
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)

@@ -14,11 +14,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/part_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
-# Extraction reads long nets' loads up to a third over the global route's
-# estimate (a history read register at 334 fF, and with a 20% margin two
-# repair buffers at 317 fF, against the 300 fF limit), so load repair keeps a
-# margin of 40% on capacitance.
-export CAP_MARGIN = 40
+# Load repair keeps 10% in hand on capacitance. Estimates now foretell the
+# slow corner's extraction with its vias, and extraction matches sign-off's
+# to within 1% on the median net (runs/correlation.rst).
+export CAP_MARGIN = 10
 
 # Global route
 # Metal2 keeps less than at placement, since the cells no longer move. The
@@ -28,9 +27,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/part_route_global.tcl
 export GRT_GCELL_SIZE = 7.2
 export PORT_DIODE_CELL = sg13g2_antennanp
 
-# Detailed route and antennas
+# Detailed route, antennas and repair on the routes
+# The repair on the extracted routes keeps a little setup in hand for what
+# extraction still misses against sign-off. The flow clears its own repair
+# margins before this stage, so they have names of their own.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Fill
 # Decap cells break the kit's rule M1.b, so the rows get plain fillers only.

@@ -23,6 +23,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS ?= slow fast
 
+# Wire values: the platform's, with the vias' resistance that sign-off counts
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Floorplan: outline derived in the floorplan document
 export DIE_AREA = 0 0 1136.64 892.08
 export CORE_AREA = 4.80 3.78 1131.84 888.30

@@ -17,11 +17,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Load repair at global route
 # Bits of the profile bus run about three millimetres to the outer
-# partitions. Repaired to the cells' full 300 fF, their stages had edges of
-# 0.7 to 1.8 ns, and sign-off read such a path 0.5 ns slower than the flow's
-# own extraction did. A margin of 40% on capacitance cuts those nets into
-# shorter stages.
-export CAP_MARGIN = 40
+# partitions. Load repair keeps 10% in hand on capacitance, as estimates and
+# extraction now read the vias and the slow corner's capacitance as sign-off
+# does (runs/correlation.rst).
+export CAP_MARGIN = 10
 
 # Global route
 # The cells no longer move, so every layer keeps less than at placement.
@@ -35,12 +34,12 @@ export BLOCK_DIODE_MASTER = tieq_part
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route, antennas and repair on the routes
-# Sign-off extracts the slow corner with its maximum wire values, and read
-# the profile bus into u_part3 0.42 ns later than the flow's extraction did.
-# The repair on the routes therefore keeps 0.45 ns of setup in hand. The flow
-# clears the repair margins before this stage, so they have names of their own.
+# With the vias counted, the flow's extraction reads the 50 worst setup paths
+# within 0.1 ns of sign-off, at most 55 ps the better (runs/correlation.rst),
+# so the repair on the routes keeps 0.1 ns of setup in hand. The flow clears
+# the repair margins before this stage, so they have names of their own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
-export ROUTED_SETUP_MARGIN = 0.45
+export ROUTED_SETUP_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

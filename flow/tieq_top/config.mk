@@ -24,6 +24,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib $(PARTI
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS ?= slow fast
 
+# Wire values: the platform's, with the vias' resistance that sign-off counts
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Floorplan: the 5:1 strip derived in the floorplan document
 export DIE_AREA = 0 0 5802.72 1160.46
 export CORE_AREA = 4.80 3.78 5797.92 1156.68
