@@ -114,15 +114,19 @@ SELFTEST = $(BUILD)/macros/selftest
 
 .PHONY: check-withdrawn check-withdrawn-selftest
 check-withdrawn: $(MACRO_LIST)
+	@test -d $(HANDOFF) && echo "reading the hand-off in $(HANDOFF) too" || echo "no hand-off in $(HANDOFF) to read"
 	$(CHECK_WITHDRAWN) $(MACRO_LIST) $(wildcard $(SYNTH)/*/synth.v) \
-	  $(shell find $(BUILD)/ -path $(SELFTEST) -prune -o \( -name '*.gds' -o -name '*.gds.gz' \) -print)
+	  $(shell find $(BUILD)/ -path $(SELFTEST) -prune -o \( -name '*.gds' -o -name '*.gds.gz' \) -print) \
+	  $(shell test -d $(HANDOFF) && find $(HANDOFF) -type f ! -name '*.gds' ! -name '*.gds.gz')
 
-# The check must fail on a netlist line and on a GDS cell of the withdrawn
-# shape, and pass on the same files without it
+# The check must fail on a netlist line, a hand-off abstract and a GDS cell of
+# the withdrawn shape, and pass on the same files without it
 check-withdrawn-selftest:
 	rm -rf $(SELFTEST)
 	$(CHECK_WITHDRAWN) --write-samples $(SELFTEST)
+	printf 'MACRO %s\n  CLASS BLOCK ;\nEND %s\n' $(WITHDRAWN_MACRO) $(WITHDRAWN_MACRO) > $(SELFTEST)/withdrawn.lef
 	$(CHECK_WITHDRAWN) $(SELFTEST)/withdrawn.v; test $$? -eq 1
+	$(CHECK_WITHDRAWN) $(SELFTEST)/withdrawn.lef; test $$? -eq 1
 	$(CHECK_WITHDRAWN) $(SELFTEST)/withdrawn.gds; test $$? -eq 1
 	$(CHECK_WITHDRAWN) $(SELFTEST)/clean.v $(SELFTEST)/clean.gds
 
@@ -130,6 +134,41 @@ check-withdrawn-selftest:
 -include flow/flow.mk
 -include flow/backend.mk
 -include tools/equiv.mk
+
+# Cell counts of both levels, as placed and as routed
+# The placed DEF is written from the placement that the back end imported,
+# so that both counts of a level come from one layout.
+REPORTS = $(BUILD)/reports
+CELL_COUNTS = $(PYTHON) scripts/cell_counts.py
+
+define placed_def
+$(REPORTS)/$(1)_placed.def: $(2)/3_place.odb
+	mkdir -p $$(@D)
+	FLOW_ODB=$$< FLOW_DEF=$$@ $(PNR_EXE) -exit flow/scripts/write_def.tcl > $$(@:.def=.log) 2>&1
+	test -s $$@
+endef
+$(eval $(call placed_def,tieq_part,$(PART_BACKEND_RESULTS)))
+$(eval $(call placed_def,tieq_top,$(TOP_BACKEND_RESULTS)))
+
+.PHONY: cell-counts cell-counts-selftest
+cell-counts: $(REPORTS)/tieq_part_placed.def $(PART_VIEWS)/final.def \
+  $(REPORTS)/tieq_top_placed.def $(TOP_VIEWS)/final.def
+	$(CELL_COUNTS) --partition $(word 1,$^) $(word 2,$^) --top $(word 3,$^) $(word 4,$^) \
+	  --output $(REPORTS)/cell_counts.rst
+
+# The count must fail on an unknown name, an unknown master, a buffer name on
+# a logic cell, a short COMPONENTS section and a missing file
+CELL_SAMPLES = $(REPORTS)/cell_counts_selftest
+cell-counts-selftest:
+	rm -rf $(CELL_SAMPLES)
+	$(CELL_COUNTS) --write-samples $(CELL_SAMPLES)
+	for bad in unknown_name unknown_master wrong_master short missing; do \
+	  $(CELL_COUNTS) --partition $(CELL_SAMPLES)/$$bad.def $(CELL_SAMPLES)/part.def \
+	    --top $(CELL_SAMPLES)/top.def $(CELL_SAMPLES)/top.def; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	$(CELL_COUNTS) --partition $(CELL_SAMPLES)/part.def $(CELL_SAMPLES)/part.def \
+	  --top $(CELL_SAMPLES)/top.def $(CELL_SAMPLES)/top.def
 
 # Reset and scan simulations
 -include tools/sim.mk
@@ -147,7 +186,120 @@ signoff:
 	$(MAKE) views-part final-top
 	signoff run signoff/tieq_part.toml
 	signoff run signoff/tieq_top.toml
-	$(MAKE) check-withdrawn reset-x reset-x-placed scan-shift equiv flat-timing
+	$(MAKE) handoff model-compare check-withdrawn reset-x reset-x-placed scan-shift equiv flat-timing
+
+# Hand-off to chip integration, from the routed databases of both levels
+HANDOFF = $(BUILD)/handoff
+HANDOFF_TOP = $(HANDOFF)/tieq_top
+HANDOFF_PART = $(HANDOFF)/tieq_part
+HANDOFF_FILES = $(addprefix $(HANDOFF_TOP)/tieq_top, .gds .lef .def .v _pg.v _func.sdc _shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(addprefix $(HANDOFF_PART)/tieq_part, .odb .def .gds .lef .v \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+handoff_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  HANDOFF_DEF=$(TOP_VIEWS)/final.def HANDOFF_SPEF=$(call corner_spef,$(TOP_VIEWS),slow) \
+  HANDOFF_PART_LEF=$(PART_VIEWS)/tieq_part.lef HANDOFF_PART_LIB=$(PART_VIEWS)/tieq_part_slow.lib \
+  HANDOFF_SDC=$(TOP_CONSTRAINTS) HANDOFF_OUT=$(HANDOFF_TOP)
+
+.PHONY: handoff
+handoff: $(TOP_BACKEND)/views.done $(PART_BACKEND)/views.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF)/logs
+	cp $(TOP_VIEWS)/final.gds $(HANDOFF_TOP)/tieq_top.gds
+	cp $(TOP_VIEWS)/final.def $(HANDOFF_TOP)/tieq_top.def
+	cp $(TOP_VIEWS)/final.v $(HANDOFF_TOP)/tieq_top.v
+	cp $(TOP_VIEWS)/tieq_top.lef $(HANDOFF_TOP)/tieq_top.lef
+	cp $(PART_BACKEND_RESULTS)/6_final.odb $(HANDOFF_PART)/tieq_part.odb
+	cp $(PART_VIEWS)/final.def $(HANDOFF_PART)/tieq_part.def
+	cp $(PART_VIEWS)/final.gds $(HANDOFF_PART)/tieq_part.gds
+	cp $(PART_VIEWS)/final.v $(HANDOFF_PART)/tieq_part.v
+	cp $(PART_VIEWS)/tieq_part.lef $(HANDOFF_PART)/tieq_part.lef
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(TOP_VIEWS)/tieq_top_$$corner.lib $(HANDOFF_TOP)/ || exit 1; \
+	  cp $(call corner_spef,$(TOP_VIEWS),$$corner) $(HANDOFF_TOP)/tieq_top_$$corner.spef || exit 1; \
+	  cp $(PART_VIEWS)/tieq_part_$$corner.lib $(HANDOFF_PART)/ || exit 1; \
+	  cp $(call corner_spef,$(PART_VIEWS),$$corner) $(HANDOFF_PART)/tieq_part_$$corner.spef || exit 1; \
+	done
+	env $(handoff_inputs) TIEQ_MODE=func HANDOFF_NETLIST=$(HANDOFF_TOP)/tieq_top_pg.v \
+	  $(PNR_EXE) -exit -threads $(BACKEND_CORES) flow/scripts/top_handoff.tcl > $(HANDOFF)/logs/func.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/func.log; exit 1; }
+	env $(handoff_inputs) TIEQ_MODE=shift \
+	  $(PNR_EXE) -exit -threads $(BACKEND_CORES) flow/scripts/top_handoff.tcl > $(HANDOFF)/logs/shift.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/shift.log; exit 1; }
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "hand-off file missing: $$file"; exit 1; }; done
+	@echo "hand-off in $(HANDOFF):"
+	@find $(HANDOFF) -type f -printf '%12s  %P\n' | sort -k2
+
+# Port timing of the top's timing model in a wrapper at the specification's
+# budgets, against the routed top timed with the sign-off's parasitics
+MODEL_COMPARE = $(BUILD)/model_compare
+MODEL_COMPARE_SIGNOFF = $(BUILD)/signoff/tieq_top
+signoff_corner_slow = slow_1p08V_125C
+signoff_corner_typ = typ_1p20V_25C
+signoff_corner_fast = fast_1p32V_m40C
+model_compare_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  COMPARE_DEF=$(TOP_VIEWS)/final.def COMPARE_SDC=$(TOP_CONSTRAINTS) \
+  COMPARE_PART_LEF=$(PART_VIEWS)/tieq_part.lef COMPARE_NOTES=scripts/model_compare_explained.txt
+
+# $(1) corner, $(2) output folder
+define compare_block
+	mkdir -p $(2)
+	env $(model_compare_inputs) TIEQ_MODE=func COMPARE_SIDE=block COMPARE_CORNER=$(1) COMPARE_OUT=$(2) \
+	  COMPARE_PART_LIB=$(PART_VIEWS)/tieq_part_$(1).lib \
+	  COMPARE_SPEF=$(MODEL_COMPARE_SIGNOFF)/parasitics/$(signoff_corner_$(1)).spef \
+	  $(PNR_EXE) -exit -threads $(BACKEND_CORES) scripts/model_compare.tcl > $(2)/block.log 2>&1; \
+	  grep -q '^MODEL-COMPARE block figures written' $(2)/block.log || { tail -5 $(2)/block.log; exit 1; }
+endef
+
+# $(1) corner, $(2) the model's Liberty, $(3) output folder; one shell line
+compare_model = env $(model_compare_inputs) COMPARE_SIDE=model COMPARE_CORNER=$(1) COMPARE_OUT=$(3) \
+  COMPARE_MODEL_LIB=$(2) COMPARE_BLOCK=$(3)/block.tsv \
+  $(PNR_EXE) -exit -threads $(BACKEND_CORES) scripts/model_compare.tcl > $(3)/model.log 2>&1; \
+  status=$$?; grep '^MODEL-COMPARE' $(3)/model.log || tail -5 $(3)/model.log; \
+  test $$status -eq 0 && grep -q '^MODEL-COMPARE PASS $(1)' $(3)/model.log
+
+.PHONY: model-compare model-compare-selftest
+model-compare:
+	$(call compare_block,slow,$(MODEL_COMPARE)/slow)
+	$(call compare_model,slow,$(TOP_VIEWS)/tieq_top_slow.lib,$(MODEL_COMPARE)/slow)
+	$(call compare_block,typ,$(MODEL_COMPARE)/typ)
+	$(call compare_model,typ,$(TOP_VIEWS)/tieq_top_typ.lib,$(MODEL_COMPARE)/typ)
+	$(call compare_block,fast,$(MODEL_COMPARE)/fast)
+	$(call compare_model,fast,$(TOP_VIEWS)/tieq_top_fast.lib,$(MODEL_COMPARE)/fast)
+
+# The comparison must fail on a slow model whose hreadyout arcs are 1 ns late
+model-compare-selftest:
+	$(call compare_block,slow,$(MODEL_COMPARE)/selftest)
+	$(PYTHON) scripts/shift_liberty_arc.py --pin hreadyout --shift 1.0 \
+	  $(TOP_VIEWS)/tieq_top_slow.lib $(MODEL_COMPARE)/selftest/tieq_top_slow.lib
+	! { $(call compare_model,slow,$(MODEL_COMPARE)/selftest/tieq_top_slow.lib,$(MODEL_COMPARE)/selftest); }
+	grep -q '^MODEL-COMPARE ahb_outputs slow setup .* unexplained$$' $(MODEL_COMPARE)/selftest/model.log
+	grep '^MODEL-COMPARE FAIL slow' $(MODEL_COMPARE)/selftest/model.log
+
+# Pin table of the top, generated from its routed DEF into the documents
+PIN_TABLE = doc/pin_table.rst
+PIN_TABLE_BUILD = $(BUILD)/pin_table
+
+.PHONY: pin-table pin-table-selftest
+pin-table:
+	mkdir -p $(PIN_TABLE_BUILD)
+	$(PYTHON) scripts/pin_table.py --def $(TOP_VIEWS)/final.def --output $(PIN_TABLE_BUILD)/pin_table.rst
+	@if cmp -s $(PIN_TABLE_BUILD)/pin_table.rst $(PIN_TABLE); then \
+	  echo "$(PIN_TABLE) is up to date"; \
+	else \
+	  cp $(PIN_TABLE_BUILD)/pin_table.rst $(PIN_TABLE); \
+	  echo "$(PIN_TABLE) differed from the routed DEF and is written anew: commit it"; exit 1; \
+	fi
+
+# The check must fail on a stale table, and the generator on a DEF with a pin
+# of no interface
+pin-table-selftest:
+	mkdir -p $(PIN_TABLE_BUILD)/selftest
+	sed 's/^     - north$$/     - south/' $(PIN_TABLE) > $(PIN_TABLE_BUILD)/selftest/stale.rst
+	! $(MAKE) --no-print-directory pin-table PIN_TABLE=$(PIN_TABLE_BUILD)/selftest/stale.rst
+	sed 's/^    - hsel + NET hsel /    - hsel_spare + NET hsel /' $(TOP_VIEWS)/final.def > $(PIN_TABLE_BUILD)/selftest/extra_pin.def
+	! $(PYTHON) scripts/pin_table.py --def $(PIN_TABLE_BUILD)/selftest/extra_pin.def \
+	  --output $(PIN_TABLE_BUILD)/selftest/extra_pin.rst
 
 # Flat timing across the hierarchy: the routed top with the routed
 # partition's netlist and parasitics under each instance, in both modes at
