@@ -170,6 +170,82 @@ cell-counts-selftest:
 	$(CELL_COUNTS) --partition $(CELL_SAMPLES)/part.def $(CELL_SAMPLES)/part.def \
 	  --top $(CELL_SAMPLES)/top.def $(CELL_SAMPLES)/top.def
 
+# The flow's extraction and paths against sign-off's, net by net, at the slow
+# corner for setup and the fast one for hold; it reads the parasitics of the
+# last whole sign-off run of each level
+CORRELATE = $(BUILD)/correlate
+signoff_spef_slow = slow_1p08V_125C
+signoff_spef_fast = fast_1p32V_m40C
+
+# $(1) level, $(2) its views, $(3) corner, $(4) parasitics, $(5) path table
+correlate_paths = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TIEQ_MODE=func \
+  CORR_LEVEL=$(1) CORR_CORNER=$(3) CORR_PART_VIEWS=$(PART_VIEWS) CORR_DEF=$(2)/final.def \
+  CORR_SDC=constraints/$(1).sdc CORR_SPEF=$(4) CORR_OUT=$(5) \
+  $(PNR_EXE) -exit -threads $(BACKEND_CORES) scripts/correlate_timing.tcl > $(basename $(5)).log 2>&1 \
+  || { tail -5 $(basename $(5)).log; exit 1; }
+
+# $(1) level, $(2) its views
+define correlate_level
+	mkdir -p $(CORRELATE)/$(1)
+	for corner in slow fast; do \
+	  $(call correlate_paths,$(1),$(2),$$corner,$(2)/final_$$corner.spef,$(CORRELATE)/$(1)/flow_$$corner.tsv); \
+	done
+	$(call correlate_paths,$(1),$(2),slow,$(BUILD)/signoff/$(1)/parasitics/$(signoff_spef_slow).spef,$(CORRELATE)/$(1)/signoff_slow.tsv)
+	$(call correlate_paths,$(1),$(2),fast,$(BUILD)/signoff/$(1)/parasitics/$(signoff_spef_fast).spef,$(CORRELATE)/$(1)/signoff_fast.tsv)
+	$(PYTHON) scripts/correlate.py --label $(1) --def $(2)/final.def \
+	  --flow-spef $(2)/final_slow.spef --signoff-spef $(BUILD)/signoff/$(1)/parasitics/$(signoff_spef_slow).spef \
+	  --flow-paths $(CORRELATE)/$(1)/flow_slow.tsv --signoff-paths $(CORRELATE)/$(1)/signoff_slow.tsv \
+	  --flow-fast-paths $(CORRELATE)/$(1)/flow_fast.tsv --signoff-fast-paths $(CORRELATE)/$(1)/signoff_fast.tsv \
+	  --output $(CORRELATE)/$(1).rst
+endef
+
+.PHONY: correlate
+correlate:
+	$(call correlate_level,tieq_part,$(PART_VIEWS))
+	$(call correlate_level,tieq_top,$(TOP_VIEWS))
+
+# Layout checks beyond the sign-off's, run by hand on the routed top (each
+# takes 20 minutes or more, so CI leaves them out)
+#
+# A stricter copy of the kit's antenna deck counts no diode that only a higher
+# metal joins to the gate, which the kit's deck does. It is made under build/
+# at each run and never committed.
+ANTENNA = $(BUILD)/antenna
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS = 2
+
+$(ANTENNA)/strict.drc: $(KIT_DRC)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+# $(1) GDS, $(2) report
+antenna_strict = rm -f $(abspath $(2)) && cd $(ANTENNA) && /usr/bin/time -f 'antenna deck: %e s, %M kB' \
+  klayout -b -r strict.drc -rd input=$(abspath $(1)) -rd topcell=tieq_top -rd report=$(abspath $(2)) \
+  -rd threads=$(ANTENNA_THREADS) > $(abspath $(2:.lyrdb=.log)) 2>&1 \
+  || { tail -5 $(abspath $(2:.lyrdb=.log)); exit 1; }; tail -1 $(abspath $(2:.lyrdb=.log))
+
+.PHONY: antenna-strict antenna-strict-selftest drc-extra
+antenna-strict: $(ANTENNA)/strict.drc
+	$(call antenna_strict,$(TOP_VIEWS)/final.gds,$(ANTENNA)/top.lyrdb)
+	$(PYTHON) scripts/count_markers.py $(ANTENNA)/top.lyrdb
+
+# The deck must find markers once the partitions' input diodes are taken out
+antenna-strict-selftest: $(ANTENNA)/strict.drc
+	$(PYTHON) scripts/strip_cells.py --cell sg13g2_antennanp $(TOP_VIEWS)/final.gds $(ANTENNA)/no_diodes.gds
+	$(call antenna_strict,$(ANTENNA)/no_diodes.gds,$(ANTENNA)/no_diodes.lyrdb)
+	$(PYTHON) scripts/count_markers.py --expect-markers $(ANTENNA)/no_diodes.lyrdb
+
+# The top's DRC with the kit's extra rules, which the release run leaves out
+# at this size: a copy of the configuration without that setting
+DRC_EXTRA = $(BUILD)/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	sed -e '/^\[decks\]/,/^extra_rules/d' signoff/tieq_top.toml > $(DRC_EXTRA)/tieq_top.toml
+	! grep -q extra_rules $(DRC_EXTRA)/tieq_top.toml
+	signoff run $(DRC_EXTRA)/tieq_top.toml --only drc -j 4 --out $(DRC_EXTRA)/out
+
 # Reset and scan simulations
 -include tools/sim.mk
 
