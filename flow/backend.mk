@@ -53,6 +53,8 @@ $(eval $(call backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/typ.ru
 $(eval $(call backend_key,views,flow/scripts/part_views.tcl,$(PART_BACKEND)/final.key))
 
 # Placed database
+$(PART_PLACED)/3_place.odb $(PART_PLACED)/3_place.sdc: $(FLOW_BUILD)/tieq_part/place.done ;
+
 $(PART_BACKEND)/import.done: $(PART_BACKEND)/import.key $(FLOW_BUILD)/tieq_part/place.done
 	mkdir -p $(PART_BACKEND_RESULTS)
 	cp $(PART_PLACED)/3_place.odb $(PART_PLACED)/3_place.sdc $(PART_BACKEND_RESULTS)/
@@ -141,6 +143,8 @@ $(eval $(call top_backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/ty
 $(eval $(call top_backend_key,views,flow/scripts/top_views.tcl scripts/check_abstract.tcl $(TOP_CONSTRAINTS),$(TOP_BACKEND)/final.key))
 
 # Placed database
+$(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc: $(FLOW_BUILD)/tieq_top/place.done ;
+
 $(TOP_BACKEND)/import.done: $(TOP_BACKEND)/import.key $(FLOW_BUILD)/tieq_top/place.done
 	mkdir -p $(TOP_BACKEND_RESULTS)
 	cp $(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_BACKEND_RESULTS)/
