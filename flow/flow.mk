@@ -168,6 +168,17 @@ $(FLOW_BUILD)/tieq_top/congestion.png: $(TOP_DEF) $(FLOW_BUILD)/tieq_top/route_e
 	$(TOP_MAP) --report $(subst /results/,/reports/,$(TOP_RESULTS))/route_estimate_congestion.rpt \
 	  --width $(PICTURE_WIDTH) --output $@
 
+# The routed top, drawn from its merged GDS; runs/tieq_top_routed.png is a
+# copy of this picture
+ROUTED_PICTURE = build/pictures/tieq_top_routed.png
+$(ROUTED_PICTURE): build/backend/tieq_top/final.done
+	mkdir -p $(@D)
+	$(PYTHON) flow/scripts/gds_picture.py --gds build/backend/tieq_top/views/final.gds \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --width 1200 --output $@
+
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PICTURE)
+
 .PHONY: pictures
 pictures: $(FLOW_BUILD)/tieq_part/3_place.png $(FLOW_BUILD)/tieq_top/3_place.png \
   $(FLOW_BUILD)/tieq_top/3_place_small.png $(FLOW_BUILD)/tieq_top/congestion.png
