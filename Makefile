@@ -377,31 +377,123 @@ pin-table-selftest:
 	! $(PYTHON) scripts/pin_table.py --def $(PIN_TABLE_BUILD)/selftest/extra_pin.def \
 	  --output $(PIN_TABLE_BUILD)/selftest/extra_pin.rst
 
+# Profile-bank macros of the top, generated from its routed DEF into the
+# documents, with each macro's pin edge from the kit's LEF
+MACRO_TABLE = doc/macro_table.rst
+MACRO_TABLE_BUILD = $(BUILD)/macro_table
+BANK_MACRO = $(TOP_MACROS)
+BANK_MACRO_LEF = $(SRAM_KIT)/lef/$(BANK_MACRO).lef
+BANK_MACRO_COUNT = 6
+macro_table = $(PYTHON) scripts/macro_table.py --master $(BANK_MACRO) --count $(BANK_MACRO_COUNT)
+
+.PHONY: macro-table macro-table-selftest
+macro-table:
+	mkdir -p $(MACRO_TABLE_BUILD)
+	$(macro_table) --def $(TOP_VIEWS)/final.def --lef $(BANK_MACRO_LEF) --output $(MACRO_TABLE_BUILD)/macro_table.rst
+	@if cmp -s $(MACRO_TABLE_BUILD)/macro_table.rst $(MACRO_TABLE); then \
+	  echo "$(MACRO_TABLE) is up to date"; \
+	else \
+	  cp $(MACRO_TABLE_BUILD)/macro_table.rst $(MACRO_TABLE); \
+	  echo "$(MACRO_TABLE) differed from the routed DEF and is written anew: commit it"; exit 1; \
+	fi
+
+# The check must fail on a stale table, and the generator on a DEF with five
+# bank macros and on a LEF with a signal pin on a second edge
+MACRO_SELFTEST = $(MACRO_TABLE_BUILD)/selftest
+macro-table-selftest:
+	rm -rf $(MACRO_SELFTEST)
+	mkdir -p $(MACRO_SELFTEST)
+	sed 's/^     - south$$/     - north/' $(MACRO_TABLE) > $(MACRO_SELFTEST)/stale.rst
+	! cmp -s $(MACRO_TABLE) $(MACRO_SELFTEST)/stale.rst
+	! $(MAKE) --no-print-directory macro-table MACRO_TABLE=$(MACRO_SELFTEST)/stale.rst
+	awk '/^COMPONENTS [0-9]+ ;$$/ { print "COMPONENTS", $$2 - 1, ";"; next } \
+	  /^    - u_profile_bank\.g_macro\\\[5\\\]\.u_sram\.u_mem / { next } { print }' \
+	  $(TOP_VIEWS)/final.def > $(MACRO_SELFTEST)/five_macros.def
+	$(macro_table) --def $(MACRO_SELFTEST)/five_macros.def --lef $(BANK_MACRO_LEF) \
+	  --output $(MACRO_SELFTEST)/five_macros.rst 2> $(MACRO_SELFTEST)/five_macros.log; test $$? -eq 1
+	cat $(MACRO_SELFTEST)/five_macros.log
+	grep -q '^macro_table: 5 instances of $(BANK_MACRO), 6 expected$$' $(MACRO_SELFTEST)/five_macros.log
+	sed '0,/^        RECT \([0-9.]*\) 0 \([0-9.]*\) 0.26 ;$$/s//        RECT \1 118.52 \2 118.78 ;/' \
+	  $(BANK_MACRO_LEF) > $(MACRO_SELFTEST)/two_edges.lef
+	$(macro_table) --def $(TOP_VIEWS)/final.def --lef $(MACRO_SELFTEST)/two_edges.lef \
+	  --output $(MACRO_SELFTEST)/two_edges.rst 2> $(MACRO_SELFTEST)/two_edges.log; test $$? -eq 1
+	cat $(MACRO_SELFTEST)/two_edges.log
+	grep -q 'signal pins lie on more than one edge' $(MACRO_SELFTEST)/two_edges.log
+
 # Flat timing across the hierarchy: the routed top with the routed
-# partition's netlist and parasitics under each instance, in both modes at
-# the slow and fast corners. The flow's parasitics are one extraction, read
-# at both corners.
+# partition's netlist under each instance, in both modes at the slow and fast
+# corners, each corner with its own extraction of both levels. Each session
+# also reports the clock arrival at every sink, and the paths across the
+# partitions' boundaries against the top's own timing on the partition's view.
 FLAT = $(BUILD)/flat
-FLAT_INPUTS = FLAT_PART_NETLIST=build/backend/tieq_part/views/final.v \
-  FLAT_TOP_NETLIST=build/backend/tieq_top/views/final.v \
-  FLAT_TOP_SPEF=build/backend/tieq_top/views/final.spef \
-  FLAT_PART_SPEF=build/backend/tieq_part/views/final.spef
+FLAT_PART_VIEWS = $(PART_VIEWS)
+FLAT_TOP_VIEWS = $(TOP_VIEWS)
+FLAT_SDC = $(TOP_CONSTRAINTS)
 
-.PHONY: flat-timing flat-timing-selftest
+# Bound on the clock of a top register at a partition's port, against the
+# partition's mean register arrival, from the Havel-TIEQ specification
+# (Partition port budgets)
+FLAT_LATE_LAUNCH = 0.4
+FLAT_EARLY_CAPTURE = 1.0
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) the top's netlist
+flat_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TIEQ_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+  FLAT_SDC=$(FLAT_SDC) FLAT_PART_NETLIST=$(FLAT_PART_VIEWS)/final.v FLAT_TOP_NETLIST=$(4) \
+  FLAT_PART_SPEF=$(FLAT_PART_VIEWS)/final_$(2).spef FLAT_TOP_SPEF=$(FLAT_TOP_VIEWS)/final_$(2).spef \
+  FLAT_PART_LIB=$(FLAT_PART_VIEWS)/tieq_part_$(2).lib FLAT_VIEW_SLACK=$(3)/view_slack.tsv \
+  FLAT_LATE_LAUNCH=$(FLAT_LATE_LAUNCH) FLAT_EARLY_CAPTURE=$(FLAT_EARLY_CAPTURE)
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) the top's netlist; the
+# view's session, then the flat one, and their verdict lines. One shell line.
+flat_session = mkdir -p $(3); rm -f $(3)/view.log $(3)/view_slack.tsv $(3)/flat.log; \
+  for file in $(FLAT_SDC) $(FLAT_PART_VIEWS)/final.v $(4) $(FLAT_PART_VIEWS)/final_$(2).spef \
+    $(FLAT_TOP_VIEWS)/final_$(2).spef $(FLAT_PART_VIEWS)/tieq_part_$(2).lib; do \
+    test -s $$file || { echo "FLAT-TIMING FAIL $(1) $(2): $$file is missing"; exit 1; }; \
+  done; \
+  env $(call flat_inputs,$(1),$(2),$(3),$(4)) $(PNR_EXE) -threads $(BACKEND_CORES) -exit scripts/boundary_view.tcl \
+    > $(3)/view.log 2>&1 || { tail -5 $(3)/view.log; exit 1; }; \
+  env $(call flat_inputs,$(1),$(2),$(3),$(4)) $(PNR_EXE) -threads $(BACKEND_CORES) -exit scripts/flat_timing.tcl \
+    > $(3)/flat.log 2>&1; \
+  grep -E '^(flat timing|over the bound|FLAT-)' $(3)/flat.log || tail -5 $(3)/flat.log
+
+.PHONY: flat-timing flat-timing-selftest flat-clocks-selftest
 flat-timing:
+	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  mkdir -p $(FLAT)/$$mode-$$corner; \
-	  env $(FLAT_INPUTS) TIEQ_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/tieq_top.sdc \
-	    FLAT_OUT=$(FLAT)/$$mode-$$corner $(PNR_EXE) -exit scripts/flat_timing.tcl \
-	    > $(FLAT)/$$mode-$$corner/flat.log 2>&1; \
-	  grep '^FLAT-TIMING' $(FLAT)/$$mode-$$corner/flat.log || { tail -5 $(FLAT)/$$mode-$$corner/flat.log; exit 1; }; \
-	  grep -q '^FLAT-TIMING PASS' $(FLAT)/$$mode-$$corner/flat.log || exit 1; \
-	done; done
+	  out=$(FLAT)/$$mode-$$corner; \
+	  ( $(call flat_session,$$mode,$$corner,$$out,$(FLAT_TOP_VIEWS)/final.v) ) || status=1; \
+	  for verdict in FLAT-TIMING FLAT-CLOCKS; do \
+	    grep -q "^$$verdict PASS $$mode $$corner" $$out/flat.log || status=1; \
+	  done; \
+	  grep -q "^FLAT-BOUNDARY $$mode $$corner" $$out/flat.log || status=1; \
+	done; done; \
+	exit $$status
 
-# The check must fail on constraints whose sample clock is cut to 3 ns
+# The timing must fail on constraints whose sample clock is cut to 3 ns
+FLAT_TIMING_SELFTEST = $(FLAT)/timing_selftest
+flat-timing-selftest: FLAT_SDC = $(FLAT_TIMING_SELFTEST)/cut_period.sdc
 flat-timing-selftest:
-	mkdir -p $(FLAT)/selftest
-	sed 's/set smp_period 6.666/set smp_period 3.0/' constraints/tieq_top.sdc > $(FLAT)/selftest/cut_period.sdc
-	env $(FLAT_INPUTS) TIEQ_MODE=func FLAT_CORNER=slow FLAT_SDC=$(FLAT)/selftest/cut_period.sdc \
-	  FLAT_OUT=$(FLAT)/selftest $(PNR_EXE) -exit scripts/flat_timing.tcl > $(FLAT)/selftest/flat.log 2>&1; \
-	  test $$? -ne 0 && grep '^FLAT-TIMING FAIL' $(FLAT)/selftest/flat.log
+	mkdir -p $(FLAT_TIMING_SELFTEST)
+	sed 's/set smp_period 6.666/set smp_period 3.0/' $(TOP_CONSTRAINTS) > $(FLAT_SDC)
+	$(call flat_session,func,slow,$(FLAT_TIMING_SELFTEST),$(FLAT_TOP_VIEWS)/final.v)
+	grep -q '^FLAT-TIMING FAIL func slow' $(FLAT_TIMING_SELFTEST)/flat.log
+
+# The clock report must fail on two copies of the top's netlist: one feeds
+# u_part2's clock pin from the root of the tree, so that the top's registers
+# launch into it late, and one through two delay cells, so that they capture
+# from it early
+FLAT_CLOCKS_SELFTEST = $(FLAT)/clocks_selftest
+flat-clocks-selftest:
+	mkdir -p $(FLAT_CLOCKS_SELFTEST)
+	awk -f scripts/move_clock_pin.awk -v instance=u_part2 -v root=clk_smp \
+	  $(FLAT_TOP_VIEWS)/final.v > $(FLAT_CLOCKS_SELFTEST)/early_partition.v
+	awk -f scripts/move_clock_pin.awk -v instance=u_part2 -v stages=2 \
+	  $(FLAT_TOP_VIEWS)/final.v > $(FLAT_CLOCKS_SELFTEST)/late_partition.v
+	grep -q '\.clk_smp(clk_smp)' $(FLAT_CLOCKS_SELFTEST)/early_partition.v
+	grep -q '\.clk_smp(late_clk_smp_2)' $(FLAT_CLOCKS_SELFTEST)/late_partition.v
+	$(call flat_session,func,slow,$(FLAT_CLOCKS_SELFTEST)/early,$(FLAT_CLOCKS_SELFTEST)/early_partition.v)
+	grep -q '^over the bound: u_part2: .* launches .* after the mean' $(FLAT_CLOCKS_SELFTEST)/early/flat.log
+	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/early/flat.log
+	$(call flat_session,func,slow,$(FLAT_CLOCKS_SELFTEST)/late,$(FLAT_CLOCKS_SELFTEST)/late_partition.v)
+	grep -q '^over the bound: u_part2: .* captures .* before the mean' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
+	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/late/flat.log

@@ -2,73 +2,430 @@
 Havel-TIEQ integration notes
 =============================
 
-Havel-TIEQ is handed to the converter's chip integration as one hardened
-block, ``tieq_top``, which holds four copies of the hardened partition
-``tieq_part``. Every view is rebuilt from the repository by ``make signoff``
-and lands under ``build/``.
+Havel-TIEQ goes into the converter chip as one hardened block, ``tieq_top``,
+a strip of 5802.72 um by 1160.46 um that stands between the sub-ADC array
+(north) and the JESD204C transport (south). It holds four copies of the
+hardened partition ``tieq_part`` and six SRAM macros of its own. The chip
+team can place and connect it from these notes and the hand-off views,
+without opening its layout. The ports and registers are described in the
+Havel-TIEQ interface description, and the operation and cycle timing in the
+Havel-TIEQ specification.
 
 Hand-off views
 ==============
+
+``make handoff`` collects the views of both levels from the routed databases
+into ``build/handoff/``, after clearing that folder. Every file is rebuilt
+from the repository, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tieq_top/tieq_top.gds``
+     - routed top, with the partitions' and the SRAMs' GDS merged in
+   * - ``tieq_top/tieq_top.lef``
+     - abstract: outline, signal pins, the supply straps as pins, and
+       Metal1 to TopMetal1 obstructed over the whole outline
+   * - ``tieq_top/tieq_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models (see below)
+   * - ``tieq_top/tieq_top.def``, ``tieq_top.v``
+     - routed DEF and netlist
+   * - ``tieq_top/tieq_top_pg.v``
+     - routed netlist with supply pins, for the chip's LVS
+   * - ``tieq_top/tieq_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the flow's extraction of the routed top at each corner
+   * - ``tieq_top/tieq_top_func.sdc``, ``tieq_top_shift.sdc``
+     - the block's own constraints of each mode, as read on the built clock
+       tree
+   * - ``tieq_part/tieq_part.odb``
+     - the partition's routed database
+   * - ``tieq_part/tieq_part.def``, ``.gds``, ``.v``, ``.lef``
+     - the partition's routed DEF, GDS, netlist and abstract
+   * - ``tieq_part/tieq_part_slow.lib``, ``_typ.lib``, ``_fast.lib`` and
+       ``.spef`` of each corner
+     - the partition's timing models and parasitics
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The ``.odb`` file is the layout tool's own database (see
+``tools/README.rst``). Other tools should read the DEF with the kit's LEF.
+The SDC files resolve the port budgets against the register nearest the
+mean clock arrival (``-reference_pin``), so they serve to time the block on
+its own netlist and parasitics, not to constrain the chip.
+
+Pins
+====
+
+Signal pins stand on the north and south edges on Metal4 and on the west
+edge on Metal3. The block routes its signals on Metal1 to TopMetal1, and its
+abstract closes those layers over the whole outline, so the chip reaches the
+block only through the pins below and may route over it on TopMetal2 between
+the supply straps. The table is generated from the routed DEF by ``make
+pin-table``, which fails when the committed table no longer matches. A
+position is the range of the pin centres along the edge.
+
+.. include:: pin_table.rst
+
+Power hookup
+============
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+joins ``VDD`` inside the block. Both rails are carried on TopMetal2 straps
+10 um wide, which run east to west over the whole strip, from x = 0 to
+x = 5802.72. Each rail has a strap every 150 um, and the two rails
+alternate at 75 um, which leaves 65 um of free TopMetal2 between neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Centre y (um)
+   * - ``VDD``
+     - 7
+     - 118.78 + 150 k, k = 0 to 6
+   * - ``VSS``
+     - 8
+     - 43.78 + 150 k, k = 0 to 7
+
+The chip's grid must continue every strap at both the east and the west
+edge. These 30 strap ends are the block's only feed, and the top's IR
+analysis puts its ideal supplies at them (x = 1.0 and x = 5801.72 on each
+strap centre) and nowhere else. A strap that is fed at one end only, or not
+at all, raises the drop beyond the figures below.
+
+Two shorter ``VDD`` pieces lie in the north band at y = 1066 (x 108.30 to
+2451.30 and 3468.30 to 5797.92). They stop short of the edges and need no
+feed, but they are ``VDD`` pin shapes in the abstract, so the chip must keep
+its own TopMetal2 off them.
+
+The static drop may reach 3% on each rail. The levels share that limit
+because their drops add. The top has 1.8%, down to the partitions' pins, and
+the partition has 1.2% below its TopMetal1 pins. The figures below are those
+of :doc:`../runs/ir_drop`, at the workload's power at the typical corner
+(168.3 mW for the block, 36.1 mW a partition). The top's figures come from
+the sign-off's power and ir checks alone, fed at the strap ends, on the
+layout of run tb-11. The partition's come from its whole sign-off run of
+commit ad0e918, on the layout of run be-22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, fed at the strap ends
+     - Partition
+     - Sum
+     - Limit
+   * - ``VDD``
+     - 1.229%
+     - 0.299%
+     - 1.53%
+     - 3%
+   * - ``VSS``
+     - 1.187%
+     - 0.310%
+     - 1.50%
+     - 3%
+
+The sum is an upper bound, because the top's worst point lies in the north
+band over the hub, where no partition stands. The drop in the chip's own
+grid up to the strap ends is not part of these figures.
+
+Clocks and resets
+=================
+
+Both clocks enter as plain inputs, and the block builds its own trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional mode
+     - Scan shift
+     - Clocks
+   * - ``clk_smp``
+     - north, middle
+     - 150 MHz (6.666 ns), the converter clock divided by eight
+     - 25 MHz
+     - the sample domain, the four partitions and the profile bank
+   * - ``hclk``
+     - west
+     - 75 MHz (13.333 ns), asynchronous to ``clk_smp``
+     - 25 MHz
+     - the AHB-Lite slave at the west end
+
+Each reset may be asserted alone. Its least length is the one that the
+specification derives (sections Sample-domain reset and AHB reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Timing
+     - Least length
+     - Asserted alone
+   * - ``rst_smp_n``
+     - north, middle
+     - Asserted and released at any time, since both edges are
+       synchronized inside the block.
+     - 8 ``clk_smp`` cycles with ``clk_smp`` running
+     - Holds ``out_valid`` low, ignores lanes and reference, and ends AHB
+       accesses to the sample domain with ERROR. It clears lock, arming,
+       holds, counters, flags, the error monitor and the sequencer, and
+       restores the identity filter and the reset values of CTRL and
+       REF_CFG. The profile bank keeps its contents.
+   * - ``hresetn``
+     - west
+     - Asserted at any time, released in step with ``hclk`` and timed as an
+       AHB-Lite input.
+     - 2 ``hclk`` cycles
+     - Resets the AHB-Lite slave, which holds ``hreadyout`` high and
+       ``hresp`` low meanwhile. The data path runs on with its settings. An
+       access that the sample side has taken finishes there, and one not yet
+       taken is dropped once the sample side sees the request fall.
+
+After ``rst_smp_n`` is released, ``out_valid`` rises 8 cycles after the first
+vector is taken and stays high. After ``hresetn`` is released, the slave
+takes a transfer in the first ``hclk`` cycle. The specification gives the
+cycles of both. ``test_mode`` is 0 in functional use. In scan test it
+bypasses the reset synchronizer and the partitions' reset registers.
+
+Port timing
+===========
+
+Every port budget is counted from the block's mean clock arrival, the mean
+time at which a clock edge reaches the block's registers after it reaches
+the block's clock pin. To the chip, each port therefore behaves as if a
+register stood at the port, clocked by the pin's edge plus that mean
+arrival. Every minimum is 0, every input is assumed to be driven by an
+``sg13g2_buf_4``, and every output to carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+   * - ``lane_data``
+     - ``clk_smp``
+     - 2.4 ns
+     -
+   * - ``ref_data``, ``ref_valid``
+     - ``clk_smp``
+     - 3.0 ns
+     -
+   * - ``out_data``, ``out_valid``
+     - ``clk_smp``
+     -
+     - 2.7 ns
+   * - AHB-Lite inputs, ``hresetn`` included
+     - ``hclk``
+     - 7.0 ns
+     -
+   * - AHB-Lite outputs
+     - ``hclk``
+     -
+     - 7.0 ns
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``hclk`` for bit 15, ``clk_smp`` for the others
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_en``, ``test_mode`` in functional mode
+     - both
+     - 1.0 ns
+     -
+   * - every port in scan shift
+     - as above, at 40 ns
+     - 10 ns
+     - 10 ns
+
+``rst_smp_n`` has no budget. Its wire to the synchronizer is held within one
+``clk_smp`` period inside the block, and it has no hold check.
+
+The mean arrivals below were measured by ``make model-compare`` on the
+routed top of run tb-11, with the parasitics of the top's whole sign-off run
+(:doc:`../runs/top_model`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_smp``
+     - 3.231
+     - 1.999
+     - 1.318
+   * - ``hclk``
+     - 0.547
+     - 0.346
+     - 0.237
+
+For example, at the slow corner the lane bits launched for one edge of
+``clk_smp`` must be stable at their pins 3.231 + 2.4 = 5.631 ns after that
+edge reaches the clock pin, and may change from 3.231 ns after the next
+edge.
+
+Timing model
+============
+
+``make views-top`` writes the Liberty models of the routed top, one session
+a corner, each from that corner's extraction by the flow and from the
+functional constraints without their driving cells. A model holds:
+
+- setup and hold at every input against ``clk_smp`` or ``hclk``,
+- clock-to-output arcs at every output,
+- each clock's insertion delay, and the minimum period and pulse width.
+
+Its limits are these:
+
+- It holds the functional mode only, with ``scan_en`` and ``test_mode`` at
+  0. No shift path is modelled. The scan ports carry the arcs of their first
+  and last flops as the functional mode times them.
+- ``rst_smp_n`` has its setup check only, since its hold is not timed.
+- The bounds on the crossings between ``clk_smp`` and ``hclk`` start and end
+  inside the block, so the model leaves them out. The block meets them on its
+  own.
+- The 5% derates are in the setup, hold, period and pulse-width checks but
+  not in the clock-to-output arcs, so the chip must derate those arcs as it
+  derates its own cells. Each Liberty file says so in its comment.
+- The models count the budgets from the mean arrival, as the budgets are
+  defined. The block's own sign-off counts them from one register near the
+  mean, with no reconvergence credit, and extracts the layout itself. On
+  the layout of run tb-11 the model's slack differed from the block's by
+  -0.07 to +0.26 ns. ``make model-compare`` bounds each difference over
+  50 ps with a written cause, and passed at all three corners there
+  (:doc:`../runs/top_model`).
+
+The partition database
+======================
+
+The partition is hardened. Its GDS, abstract, timing models, netlist and
+parasitics form one set, which passes the partition's own whole sign-off run
+(:doc:`../runs/signoff_part`) and which the top's sign-off reads as a macro.
+The outline (1136.64 um by 892.08 um) is fixed with the RTL. The same layout
+stands four times, unrotated, with its lower-left corner at y = 158.76 on
+top of the south band and at x = 130.56 (``u_part0``), 1296.96
+(``u_part1``), 3494.88 (``u_part2``) and 4661.28 (``u_part3``). The top ties
+each copy's ``part_id``, which picks its two phases, so the layout itself
+does not depend on where it stands.
+
+A derivative of the block may:
+
+- move the partitions, as long as the floorplan's rules still hold (every
+  partition unrotated on top of the south band, at most 30 um between the
+  two of a pair, and a hub wide enough for the bank's columns and the wire
+  gaps beside them, as the Havel-TIEQ floorplan document derives in Strip),
+- re-place, re-route and re-time the top around them.
+
+It must then build the top's clock tree against the partition's insertion
+delay, which its timing models give, meet the partition port budgets of the
+specification at every partition pin, join the partition's TopMetal1 supply
+straps (3 um at a 60 um pitch) from above, and keep the top's drop within its
+1.8% share. It must also run the top's whole sign-off again.
+
+A derivative may not change the partition's pins, outline, layers or
+supply straps, and may not edit its layout or netlist. Any such change,
+including a different ``TAPS`` or an ECO inside the partition, makes a new
+partition, which must pass its own whole sign-off run before the top reads
+its views.
+
+The profile bank after the memory release
+=========================================
+
+The memory release withdraws the single-port 256x48, of which the profile
+bank was first built as four 192-bit macros. The bank is now six single-port
+256x32 macros used as one 256 x 192 memory, in which macro m holds bits
+32m+31 to 32m of every word. A profile load still takes 3 cycles from the
+read request to data at a partition boundary, against a limit of 5, because
+the request register drives the macros directly, the read register sits at
+their pins, and no transport register stands in the south band. The cycle
+table is in the specification (Cycle timing, Profile load). The testbench
+measures 3 (figure ``profile_load_cycles``, sign-off bench check of commit
+2847880).
+
+The six macros stand in the hub (x 2433.60 to 3494.88) in two columns of
+three. Every signal pin of the macro lies on its south edge in the kit's
+LEF, so the orientation sets the edge that each pin row faces. The lowest
+row is R0 and faces the south band across a register channel, where the
+profile bus leaves for the partitions. The middle row is MX and the top row
+R0, so those two face each other across a second register channel. The
+table is generated from the routed DEF and the kit's LEF by ``make
+macro-table``, which fails when the committed table no longer matches.
+
+.. include:: macro_table.rst
+
+The channel widths and the gaps beside and between the columns are derived
+in the Havel-TIEQ floorplan document (Partitions and profile bank). The
+withdrawn shape appears in no netlist, macro list, GDS or hand-off file of
+the build (``make check-withdrawn``).
+
+What was run on each view
+=========================
+
+The sign-off records are :doc:`../runs/signoff_part` and
+:doc:`../runs/signoff_top`, on the layouts of runs be-22 and tb-11.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Routed top GDS, partitions and SRAMs merged
-     - ``build/backend/tieq_top/views/final.gds``
-   * - Top DEF and netlist
-     - ``build/backend/tieq_top/views/final.def``, ``final.v``
+     - Run on it
+     - Not run on it
+   * - Top GDS
+     - DRC with the kit's deck and LVS, in the top's whole sign-off run.
+       The withdrawn-shape check.
+     - The kit's extra DRC rules, which the top's sign-off run leaves out at
+       this size. ``make drc-extra`` runs them by hand, as ``make
+       antenna-strict`` runs a stricter antenna deck, and neither result is
+       in the run records yet. No DRC in the chip's context.
+   * - Top DEF
+     - The sign-off's placement, macros, grid, routing, antenna, power and
+       ir checks. The pin and macro tables, the cell counts, and the
+       abstract check.
+     - IR drop with the chip's grid.
+   * - Top netlist
+     - Equivalence with the RTL (in CI, with scan held off). Flat timing
+       with the partition's routed netlist and parasitics. The sign-off's
+       gate-level simulation, equivalence, rtl, structure and crossing
+       checks, on the netlist that it takes from the same layout.
+     - Scan shift and the four-state reset simulation, which run on the
+       placed netlists. Simulation with back-annotated delays.
+   * - Top netlist with supply pins
+     - The withdrawn-shape check.
+     - LVS or simulation against it.
    * - Top parasitics
-     - ``build/backend/tieq_top/views/final.spef``
-   * - Partition database, GDS, DEF, netlist, parasitics
-     - ``build/backend/tieq_part/views/``
-   * - Partition abstract and timing models (slow, typical, fast)
-     - ``build/backend/tieq_part/views/tieq_part.lef``,
-       ``tieq_part_slow.lib``, ``tieq_part_typ.lib``, ``tieq_part_fast.lib``
-   * - Constraints by mode
-     - ``constraints/tieq_top.sdc`` with ``TIEQ_MODE`` set to ``func`` or
-       ``shift``
-
-The top's own abstract and timing model for the chip level are written the
-same way as the partition's (one session a corner, from constraints without
-the driving cells) and are not yet part of ``make signoff``.
-
-The block at chip level
-=======================
-
-The strip is 5802.72 um by 1160.46 um. The lanes, the reference and
-``clk_smp``/``rst_smp_n`` enter at the middle of the north edge, ``out_data``
-and ``out_valid`` leave on the south edge, and AHB-Lite, ``hclk``,
-``hresetn``, the test controls and the scan ports sit on the west edge.
-Signals use Metal1 to TopMetal1. Power is carried on TopMetal2 straps of
-10 um at a 150 um pitch over the whole strip, and the chip's grid must
-continue them at the east and west edges, where the block is fed. At 168 mW
-on the workload, the block's static drop is 1.23% of the supply fed that way,
-within its 1.8% share of the 3% limit, and the partition's own drop stays in
-its 1.2% share.
-
-Port timing is counted from the mean clock arrival at the block's registers:
-lanes 2.4 ns in, reference 3.0 ns in, outputs 2.7 ns out, AHB-Lite 7.0 ns in
-and out. ``rst_smp_n`` is asynchronous and must stay low for at least 8
-``clk_smp`` cycles; ``hresetn`` must be released in step with ``hclk`` and
-stay low for at least 2 ``hclk`` cycles.
-
-The profile bank after the memory release
-=========================================
-
-The release withdraws the single-port 256x48, which held the profile bank as
-four 192-bit macros. The bank is now six single-port 256x32 macros used as one
-256 x 192 memory: macro m holds bits 32m+31 to 32m of every word. The load
-still takes 3 cycles from the read request to data at a partition boundary,
-against a limit of 5 (bench figure ``profile_load_cycles``), because the
-request register drives the macros directly, the read register sits at their
-pins and no transport register stands in the south band.
-
-The six macros stand in the hub in two columns of three, unrotated. The
-lowest row (R0) faces the south band, where the profile bus leaves for the
-partitions, and the upper two rows face each other across a register channel
-(R0 over MX). The placement and the widths of the gaps beside and between the
-columns are given in the Havel-TIEQ floorplan document. The withdrawn shape
-appears in no netlist, macro list or GDS of the build (``make
-check-withdrawn``).
+     - Read by the timing models and the flat timing. ``make correlate``
+       compares them with the sign-off's extraction, and its result is not
+       in the run records yet.
+     - The sign-off's timing, which extracts its own.
+   * - Top constraints
+     - The withdrawn-shape check.
+     - Read back by a timing run.
+   * - Top abstract
+     - ``make check-abstract``: outline, pins, directions, shapes, straps
+       and obstructions against the routed DEF, read by the layout tool.
+     - Read by any other tool, or placed in a chip floorplan.
+   * - Top timing models
+     - ``make model-compare``, functional mode at three corners.
+     - The shift mode, the scan ports and ``rst_smp_n``. Timing in a
+       chip-level design.
+   * - Partition GDS, DEF, netlist and parasitics
+     - The partition's whole sign-off run, DRC with the kit's extra rules
+       included. Equivalence of the routed netlist with the RTL (in CI).
+       Flat timing, on the netlist and parasitics. The top's DRC over the
+       merged GDS.
+     - Scan shift and four-state reset on the routed netlist.
+   * - Partition abstract and timing models
+     - Read by the top's layout and by the top's sign-off, whose macros
+       check holds the pins of the abstract and the models to agree.
+     - A comparison of the models with the partition's own timing, as
+       ``make model-compare`` makes for the top.
+   * - Partition database
+     - The source of the partition's other views.
+     - Read back after it is copied.

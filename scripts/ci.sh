@@ -65,12 +65,17 @@ step route_top make final-top
 signoff_step routed_top signoff/tieq_top.toml --only routing,antenna,slack,clocks,electrical
 step flat_timing make flat-timing
 step flat_timing_selftest make flat-timing-selftest
+step flat_clocks_selftest make flat-clocks-selftest
 
 # The top's views and pin table, and its timing model against its own timing
 step views_top make views-top
 step abstract_selftest make check-abstract-selftest
 step pin_table make pin-table
 step pin_table_selftest make pin-table-selftest
+step macro_table make macro-table
+step macro_table_selftest make macro-table-selftest
+step cell_counts make cell-counts
+step cell_counts_selftest make cell-counts-selftest
 step model_compare make model-compare MODEL_COMPARE_SIGNOFF=build/ci/routed_top
 step model_compare_selftest make model-compare-selftest MODEL_COMPARE_SIGNOFF=build/ci/routed_top
 step placed_def make placed-def

@@ -174,36 +174,33 @@ def main():
     # Largest loads
     largest = sorted(common, key=lambda net: -signoff[net][0])[:args.count]
     lines += [f'The {args.count} largest loads (sign-off capacitance).', '',
-              '.. list-table::', '   :header-rows: 1', '',
-              '   * - Net', '     - C flow (fF)', '     - C sign-off (fF)', '     - R flow (ohm)', '     - R sign-off (ohm)']
+              '.. csv-table::', '   :header: Net, C flow (fF), C sign-off (fF), R flow (ohm), R sign-off (ohm)', '']
     for net in largest:
-        lines += [f'   * - ``{net}``', f'     - {flow[net][0] * 1e3:.1f}', f'     - {signoff[net][0] * 1e3:.1f}',
-                  f'     - {flow[net][1]:.0f}', f'     - {signoff[net][1]:.0f}']
+        lines.append(f'   ``{net}``, {flow[net][0] * 1e3:.1f}, {signoff[net][0] * 1e3:.1f}, '
+                     f'{flow[net][1]:.0f}, {signoff[net][1]:.0f}')
     lines.append('')
 
     # Worst setup endpoints at the slow corner and hold at the fast one, as
     # sign-off's parasitics rank them
     for side, title, flow_file, signoff_file in (
-            ('max', 'setup at the slow corner', args.flow_paths, args.signoff_paths),
-            ('min', 'hold at the fast corner', args.flow_fast_paths, args.signoff_fast_paths)):
+            ('max', 'setup endpoints at the slow corner', args.flow_paths, args.signoff_paths),
+            ('min', 'hold endpoints at the fast corner', args.flow_fast_paths, args.signoff_fast_paths)):
         flow_paths = read_paths(flow_file)
         signoff_paths = read_paths(signoff_file)
         ends = sorted((key for key in signoff_paths if key[0] == side), key=lambda key: signoff_paths[key][1])[:args.count]
         missing = [key for key in ends if key not in flow_paths]
         if len(missing) > args.count // 10:
-            sys.exit(f'{len(missing)} of the worst {title} endpoints have no flow path')
+            sys.exit(f'{len(missing)} of the worst {title} have no flow path')
         differences = [flow_paths[key][1] - signoff_paths[key][1] for key in ends if key in flow_paths]
-        lines += [f'The {args.count} worst {title} endpoints: flow slack minus sign-off slack, median '
+        lines += [f'The {args.count} worst {title}: flow slack minus sign-off slack, median '
                   f'{statistics.median(differences):+.3f} ns, from {min(differences):+.3f} to {max(differences):+.3f} ns.', '']
         if side == 'max':
-            lines += ['.. list-table::', '   :header-rows: 1', '',
-                      '   * - Endpoint', '     - Arrival, flow (ns)', '     - Arrival, sign-off (ns)',
-                      '     - Slack, flow (ns)', '     - Slack, sign-off (ns)']
+            lines += ['.. csv-table::',
+                      '   :header: Endpoint, Arrival flow (ns), Arrival sign-off (ns), Slack flow (ns), Slack sign-off (ns)', '']
             for key in ends:
-                if key not in flow_paths:
-                    continue
-                lines += [f'   * - ``{key[1]}``', f'     - {flow_paths[key][2]:.3f}', f'     - {signoff_paths[key][2]:.3f}',
-                          f'     - {flow_paths[key][1]:.3f}', f'     - {signoff_paths[key][1]:.3f}']
+                if key in flow_paths:
+                    lines.append(f'   ``{key[1]}``, {flow_paths[key][2]:.3f}, {signoff_paths[key][2]:.3f}, '
+                                 f'{flow_paths[key][1]:.3f}, {signoff_paths[key][1]:.3f}')
             lines.append('')
     with open(args.output, 'w') as output:
         output.write('\n'.join(lines) + '\n')

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Write the table of the top's profile-bank macros from its routed DEF, as reStructuredText.
+
+Exit 1 when the DEF or the macro's LEF can't be read, a component line is not
+understood, the DEF holds another number of bank macros than expected, or the
+macro's signal pins do not all lie on one edge.
+"""
+
+import argparse
+import re
+import sys
+
+# Linear part of each DEF orientation, as (x, y) -> (a x + b y, c x + d y)
+ORIENTATIONS = {
+    "N": ("R0", (1, 0, 0, 1)),
+    "S": ("R180", (-1, 0, 0, -1)),
+    "W": ("R90", (0, -1, 1, 0)),
+    "E": ("R270", (0, 1, -1, 0)),
+    "FN": ("MY", (-1, 0, 0, 1)),
+    "FS": ("MX", (1, 0, 0, -1)),
+    "FW": ("MXR90", (0, 1, 1, 0)),
+    "FE": ("MYR90", (0, -1, -1, 0)),
+}
+
+EDGES = {"north": (0, 1), "south": (0, -1), "east": (1, 0), "west": (-1, 0)}
+
+
+class InputError(Exception):
+    pass
+
+
+def read_macros(path, master):
+    """Return [(instance, DEF orientation, x, y)] in um for every component of the master."""
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not (units and section):
+        raise InputError("no UNITS or COMPONENTS section")
+    scale = float(units.group(1))
+
+    entries = re.findall(r"^\s*- (.*?);\s*$", section.group(2), re.M | re.S)
+    if len(entries) != int(section.group(1)):
+        raise InputError(f"COMPONENTS says {section.group(1)} components, {len(entries)} read")
+
+    macros = []
+    for entry in entries:
+        fields = entry.split()
+        if len(fields) < 2:
+            raise InputError(f"component line not understood: {entry.strip()}")
+        if fields[1] != master:
+            continue
+        name = re.sub(r"\\(.)", r"\1", fields[0])
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not place:
+            raise InputError(f"{name}: not placed")
+        x, y, orientation = place.groups()
+        if orientation not in ORIENTATIONS:
+            raise InputError(f"{name}: orientation {orientation} not understood")
+        macros.append((name, orientation, int(x) / scale, int(y) / scale))
+    return macros
+
+
+def signal_pin_edge(path, master):
+    """The edge of the unturned macro on which every signal pin lies, and the number of those pins."""
+    with open(path) as stream:
+        text = stream.read()
+    macro = re.search(rf"^MACRO {re.escape(master)}\n(.*?)^END {re.escape(master)}", text, re.M | re.S)
+    if not macro:
+        raise InputError(f"no MACRO {master}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", body, re.M)
+    if not size:
+        raise InputError(f"{master}: no SIZE")
+    if origin and (float(origin.group(1)) != 0 or float(origin.group(2)) != 0):
+        raise InputError(f"{master}: origin {origin.group(1)} {origin.group(2)} is not handled")
+    width, height = float(size.group(1)), float(size.group(2))
+
+    edges = {}
+    pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", body, re.M | re.S)
+    declared = len(re.findall(r"^  PIN ", body, re.M))
+    if not pins or len(pins) != declared:
+        raise InputError(f"{master}: {declared} pins declared, {len(pins)} read")
+    for name, pin in pins:
+        use = re.search(r"^\s*USE (\S+) ;", pin, re.M)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        if "POLYGON" in pin:
+            raise InputError(f"{master} pin {name}: polygon shapes are not handled")
+        touched = set()
+        for corners in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+) ;", pin):
+            x0, y0, x1, y1 = (float(value) for value in corners)
+            if y1 >= height:
+                touched.add("north")
+            if y0 <= 0:
+                touched.add("south")
+            if x1 >= width:
+                touched.add("east")
+            if x0 <= 0:
+                touched.add("west")
+        if not touched:
+            raise InputError(f"{master} pin {name}: on no edge")
+        for edge in touched:
+            edges.setdefault(edge, []).append(name)
+    if len(edges) != 1:
+        found = ", ".join(f"{edge} ({len(names)} pins, {names[0]} first)" for edge, names in sorted(edges.items()))
+        raise InputError(f"{master}: signal pins lie on more than one edge: {found}")
+    edge, names = next(iter(edges.items()))
+    return edge, len(names)
+
+
+def turned_edge(edge, orientation):
+    a, b, c, d = ORIENTATIONS[orientation][1]
+    x, y = EDGES[edge]
+    normal = (a * x + b * y, c * x + d * y)
+    return next(name for name, vector in EDGES.items() if vector == normal)
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def write_table(macros, edge, master, output):
+    lines = [
+        ".. Generated by scripts/macro_table.py from the top's routed DEF; do not edit.",
+        "",
+        f".. list-table:: Profile-bank macros of tieq_top ({master})",
+        "   :header-rows: 1",
+        "",
+        "   * - Instance",
+        "     - Orientation (DEF)",
+        "     - Lower left (um)",
+        "     - Pin edge",
+    ]
+    for name, orientation, x, y in sorted(macros, key=lambda macro: natural_key(macro[0])):
+        lines += [
+            f"   * - ``{name}``",
+            f"     - {ORIENTATIONS[orientation][0]} ({orientation})",
+            f"     - {x:.2f}, {y:.2f}",
+            f"     - {turned_edge(edge, orientation)}",
+        ]
+    with open(output, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
+    parser.add_argument("--lef", required=True, help="the kit's LEF of the bank macro")
+    parser.add_argument("--master", required=True, help="the bank macro's name")
+    parser.add_argument("--count", type=int, required=True, help="number of bank macros expected")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    try:
+        edge, signal_pins = signal_pin_edge(args.lef, args.master)
+        macros = read_macros(args.def_file, args.master)
+        if len(macros) != args.count:
+            raise InputError(f"{len(macros)} instances of {args.master}, {args.count} expected")
+    except (OSError, InputError) as error:
+        print(f"macro_table: {error}", file=sys.stderr)
+        return 1
+    write_table(macros, edge, args.master, args.output)
+    print(f"macro_table: {signal_pins} signal pins of {args.master} on its {edge} edge unturned")
+    print(f"macro_table: {len(macros)} instances in {args.def_file} written to {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
