@@ -257,12 +257,39 @@ ci:
 # Sign-off of both levels, from the netlists to the GDS: the partition's run
 # comes first, since the top's reads its report. Each miss is listed in
 # signoff/pending.
-.PHONY: signoff
+SIGNOFF_CORES = 8
+SIGNOFF_ARGS =
+OWN_CHECKS = handoff model-compare check-withdrawn reset-x reset-x-placed scan-shift equiv \
+  flat-timing correlate cell-counts
+
+.PHONY: signoff own-checks
+# A failed level still goes on to the other and to the own checks, which
+# write the hand-off, and the target fails at the end
 signoff:
-	$(MAKE) views-part final-top
-	signoff run signoff/tieq_part.toml
-	signoff run signoff/tieq_top.toml
-	$(MAKE) handoff model-compare check-withdrawn reset-x reset-x-placed scan-shift equiv flat-timing
+	$(MAKE) views-part final-top views-top
+	@failed=""; \
+	signoff run signoff/tieq_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed tieq_part"; \
+	signoff run signoff/tieq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed tieq_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# Each own check runs, and the target fails if any of them did
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# Release: the whole flow and both levels' release runs from a clean checkout
+# with an empty build folder, then every own check
+.PHONY: release
+release:
+	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; exit 1; }
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
+	@echo "release of $$(git rev-parse --short HEAD), started $$(date -u '+%F %T')"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	@echo "RELEASE PASS $$(git rev-parse --short HEAD), ended $$(date -u '+%F %T')"
 
 # Hand-off to chip integration, from the routed databases of both levels
 HANDOFF = $(BUILD)/handoff
