@@ -17,7 +17,8 @@ def main():
         root = ElementTree.parse(args.report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         sys.exit(f'{args.report}: {error}')
-    categories = [category.findtext('name') for category in root.iter('category')]
+    top = root.find('categories')
+    categories = [] if top is None else [category.findtext('name') for category in top.findall('category')]
     if root.tag != 'report-database' or not categories:
         sys.exit(f'{args.report}: not a report with rules')
 

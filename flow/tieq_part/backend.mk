@@ -15,8 +15,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Load repair keeps 10% in hand on capacitance. Estimates now foretell the
-# slow corner's extraction with its vias, and extraction matches sign-off's
-# to within 1% on the median net (runs/correlation.rst).
+# slow corner's extraction with its vias, and extraction reads the 50 largest
+# loads within 2.5% of sign-off (runs/correlation.rst).
 export CAP_MARGIN = 10
 
 # Global route
@@ -28,9 +28,10 @@ export GRT_GCELL_SIZE = 7.2
 export PORT_DIODE_CELL = sg13g2_antennanp
 
 # Detailed route, antennas and repair on the routes
-# The repair on the extracted routes keeps a little setup in hand for what
-# extraction still misses against sign-off. The flow clears its own repair
-# margins before this stage, so they have names of their own.
+# The flow reads the 50 worst setup paths no better than sign-off does
+# (runs/correlation.rst). The repair on the extracted routes keeps 0.05 ns of
+# setup in hand, as the top does. The flow clears its own repair margins
+# before this stage, so they have names of their own.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl

@@ -19,7 +19,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Bits of the profile bus run about three millimetres to the outer
 # partitions. Load repair keeps 10% in hand on capacitance, as estimates and
 # extraction now read the vias and the slow corner's capacitance as sign-off
-# does (runs/correlation.rst).
+# does, the 50 largest loads within 2% (runs/correlation.rst).
 export CAP_MARGIN = 10
 
 # Global route
@@ -34,12 +34,12 @@ export BLOCK_DIODE_MASTER = tieq_part
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route, antennas and repair on the routes
-# With the vias counted, the flow's extraction reads the 50 worst setup paths
-# within 0.1 ns of sign-off, at most 55 ps the better (runs/correlation.rst),
-# so the repair on the routes keeps 0.1 ns of setup in hand. The flow clears
-# the repair margins before this stage, so they have names of their own.
+# With the vias counted, the flow reads the 50 worst setup paths at most
+# 25 ps better than sign-off (runs/correlation.rst), so the repair on the
+# routes keeps 0.05 ns of setup in hand. The flow clears the repair margins
+# before this stage, so they have names of their own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
-export ROUTED_SETUP_MARGIN = 0.1
+export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
