@@ -2,31 +2,31 @@ name,figure,value
 tieq_part,bench_adapt_loop_cycles,8
 tieq_part,bench_profile_load_cycles,3
 tieq_part,bench_vectors_per_cycle,1
-tieq_part,cell_area_um2,371404
+tieq_part,cell_area_um2,376463
 tieq_part,core_area_um2,996889
 tieq_part,die_area_um2,1.01397e+06
 tieq_part,excepted_endpoints,0
 tieq_part,exceptions,2
-tieq_part,hold_slack_ns,0.051864
+tieq_part,hold_slack_ns,0.125445
 tieq_part,period_ns,6.666
-tieq_part,power_mw,36.0993
-tieq_part,setup_slack_ns,0.091982
+tieq_part,power_mw,36.9204
+tieq_part,setup_slack_ns,0.24744
 tieq_part,synth_cells,21689
 tieq_part,timed_endpoints,10562
-tieq_part,wire_length_um,1.80751e+06
+tieq_part,wire_length_um,1.80173e+06
 tieq_top,bench_adapt_loop_cycles,8
 tieq_top,bench_profile_load_cycles,3
 tieq_top,bench_vectors_per_cycle,1
-tieq_top,cell_area_um2,232031
+tieq_top,cell_area_um2,228177
 tieq_top,core_area_um2,6.67889e+06
 tieq_top,die_area_um2,6.73382e+06
 tieq_top,excepted_endpoints,4194
 tieq_top,exceptions,11
-tieq_top,hold_slack_ns,0.123466
+tieq_top,hold_slack_ns,0.104256
 tieq_top,max_delays_ns,6.666
 tieq_top,period_ns,6.666
-tieq_top,power_mw,168.27
-tieq_top,setup_slack_ns,0.045244
+tieq_top,power_mw,171.567
+tieq_top,setup_slack_ns,0.553764
 tieq_top,synth_cells,7361
 tieq_top,timed_endpoints,11511
-tieq_top,wire_length_um,3.60759e+06
+tieq_top,wire_length_um,3.63485e+06
