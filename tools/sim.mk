@@ -134,3 +134,71 @@ scan-shift-selftest: scan-shift-part
 	cp $(SIM_BUILD)/scan_part/chains.svh $(SIM_BUILD)/scan_bad/chains.svh
 	$(call sim_fail,scan_bad,$(SIM_CELLS) $(SIM_MEMORIES_PART) $(SIM_BUILD)/scan_bad/tieq_part.v $(SCAN_BENCH_COMMON) \
 	  tests/scan_shift/tieq_part_scan_tb.sv,tieq_part_scan_tb,$(SIM_NETLIST_OPTIONS) -I $(SIM_BUILD)/scan_bad,tieq_part)
+
+# Resets from a random start
+# The top starts with every register and memory word drawn at random, in two
+# states, and each case is the bench run of that reset at the least lengths.
+# With 'smp' the sample domain is still random while hresetn acts, with 'ahb'
+# the AHB side while rst_smp_n acts. The bench drives the bus during both
+# resets, and the reset check must judge transfers in each.
+
+RESET_RANDOM_BUILD = $(SIM_BUILD)/reset_random
+RESET_RANDOM_SEEDS = 1 2 3 4
+RESET_RANDOM_CASES = smp:reset_smp ahb:reset_ahb both:reset_both
+RESET_RANDOM_RTL ?= $(PART_RTL) $(filter-out $(PART_RTL),$(TOP_RTL))
+RESET_RANDOM_BENCH = model/tieq_model.sv tb/tieq_tb.sv tests/reset_random/tieq_reset_check.sv
+RESET_RANDOM_OPTIONS = -Itb -nospecify --threads 1 --two-state-module tieq_top +bus_in_reset +period_ns=6.666
+
+# $(1) folder, $(2) sources, $(3) seeds, $(4) cases. Each run passes when the
+# simulator exits 0 and both the bench and the reset check print their pass
+# line, and the target passes only when every run does.
+define reset_random_runs
+	@mkdir -p $(1)
+	@printf '%s\n' $(SIM_CELLS) $(SIM_MEMORIES_TOP) $(2) $(RESET_RANDOM_BENCH) > $(1)/files.f
+	@failed=0; runs=0; \
+	for seed in $(3); do \
+	  for case in $(4); do \
+	    order=$${case%%:*}; test=$${case#*:}; log=$(1)/$$order.$$seed.log; runs=$$((runs + 1)); \
+	    timeout $(SIM_TIME_LIMIT) $(SIM_RUN) -f $(1)/files.f $(SIM_OPTIONS) $(RESET_RANDOM_OPTIONS) \
+	      --two-state=random:$$seed --top tieq_tb +test=$$test +power_on=$$order +seed=$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    if test $$status -eq 0 && grep -q '^BENCH PASS' $$log && grep -q '^RESET-CHECK PASS' $$log; then \
+	      echo "PASS $$order seed $$seed: $$(grep '^RESET-CHECK [0-9]' $$log)"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      echo "FAIL $$order seed $$seed (exit $$status), $$log:"; \
+	      grep -E 'MISMATCH|BENCH|RESET-CHECK|rror' $$log | head -8 | sed 's/^/  /'; \
+	    fi; \
+	  done; \
+	done; \
+	echo "reset-random: $$((runs - failed)) of $$runs runs passed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: reset-random reset-random-selftest
+reset-random:
+	$(call reset_random_runs,$(RESET_RANDOM_BUILD),$(RESET_RANDOM_RTL),$(RESET_RANDOM_SEEDS),$(RESET_RANDOM_CASES))
+
+# Bad inputs, copies of the RTL under the build folder. In the first, CTRL's
+# MU_SHIFT keeps its value through reset. In the second, the AHB side ignores
+# the sample-domain reset and the control is reset by hresetn instead, so the
+# handshake runs on through rst_smp_n. In the third, the AHB slave has no
+# reset. Each must fail, the last two in the reset check itself.
+RESET_RANDOM_BAD = $(SIM_BUILD)/reset_random_bad
+
+reset-random-selftest:
+	@rm -rf $(RESET_RANDOM_BAD)
+	@mkdir -p $(RESET_RANDOM_BAD)/lost_reset $(RESET_RANDOM_BAD)/handshake $(RESET_RANDOM_BAD)/slave
+	sed "s/mu_shift <= 4'd8;/mu_shift <= mu_shift;/" rtl/tieq_ctrl.sv > $(RESET_RANDOM_BAD)/lost_reset/tieq_ctrl.sv
+	test $$(diff rtl/tieq_ctrl.sv $(RESET_RANDOM_BAD)/lost_reset/tieq_ctrl.sv | grep -c '^>') -eq 1
+	sed -e 's/\.smp_rst_n  (rst_sync_n)/.smp_rst_n  (1'"'"'b1)/' -e 's/\.rst_n         (rst_sync_n),/.rst_n         (hresetn),/' \
+	  rtl/tieq_top.sv > $(RESET_RANDOM_BAD)/handshake/tieq_top.sv
+	test $$(diff rtl/tieq_top.sv $(RESET_RANDOM_BAD)/handshake/tieq_top.sv | grep -c '^>') -eq 2
+	sed 's/\.hresetn    (hresetn),/.hresetn    (1'"'"'b1),/' rtl/tieq_top.sv > $(RESET_RANDOM_BAD)/slave/tieq_top.sv
+	test $$(diff rtl/tieq_top.sv $(RESET_RANDOM_BAD)/slave/tieq_top.sv | grep -c '^>') -eq 1
+	$(call reset_random_runs,$(RESET_RANDOM_BAD)/lost_reset,$(subst rtl/tieq_ctrl.sv,$(RESET_RANDOM_BAD)/lost_reset/tieq_ctrl.sv,$(RESET_RANDOM_RTL)),1,smp:reset_smp); test $$? -ne 0
+	$(call reset_random_runs,$(RESET_RANDOM_BAD)/handshake,$(subst rtl/tieq_top.sv,$(RESET_RANDOM_BAD)/handshake/tieq_top.sv,$(RESET_RANDOM_RTL)),1,smp:reset_smp); test $$? -ne 0
+	grep -q 'taken with OKAY while the sample domain is in reset' $(RESET_RANDOM_BAD)/handshake/smp.1.log
+	$(call reset_random_runs,$(RESET_RANDOM_BAD)/slave,$(subst rtl/tieq_top.sv,$(RESET_RANDOM_BAD)/slave/tieq_top.sv,$(RESET_RANDOM_RTL)),1,ahb:reset_ahb); test $$? -ne 0
+	grep -q 'hresetn low, but hreadyout' $(RESET_RANDOM_BAD)/slave/ahb.1.log
+	@echo "reset-random-selftest: every bad input failed as it must"
