@@ -259,8 +259,8 @@ ci:
 # signoff/pending.
 SIGNOFF_CORES = 8
 SIGNOFF_ARGS =
-OWN_CHECKS = handoff model-compare check-withdrawn reset-x reset-x-placed scan-shift equiv \
-  flat-timing correlate cell-counts
+OWN_CHECKS = handoff model-compare check-withdrawn reset-x reset-x-placed reset-random scan-shift \
+  equiv flat-timing correlate cell-counts
 
 .PHONY: signoff own-checks
 # A failed level still goes on to the other and to the own checks, which

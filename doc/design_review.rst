@@ -36,7 +36,9 @@ testbench run or flow run that covers it. Bench runs are named by their
      - hresetn is used directly, released in step with hclk and timed with
        the AHB budget; hreadyout is high in reset.
      - bench ``reset_ahb`` (a write and a read in the first cycle after
-       release, alone and with rst_smp_n)
+       release, alone and with rst_smp_n, and a write after a read that
+       hresetn cut short), and ``make reset-random`` (both resets at their
+       least lengths from a random start, runs/reset_random.rst)
    * - R3
      - An offset register counted from reset release pairs seven of eight
        reference samples with the wrong lane after a sample-domain reset.

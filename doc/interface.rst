@@ -402,7 +402,8 @@ Resets during a transfer
    * - ``hresetn`` alone
      - first transfer after release
      - taken in the first cycle; its data phase waits for the old
-       acknowledge to fall
+       acknowledge to fall and for an access taken before the reset to end
+       (see the specification, AHB reset)
    * - both
      - any
      - both sides start afresh; the sample side ignores the request until

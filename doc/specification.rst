@@ -418,7 +418,13 @@ asynchronous clear could change a macro's address inside its hold window, or
 give it a runt clock, and damage the profile bank. The internal reset follows
 the pin at the second clk_smp edge after each change (edge e2). The top's
 logic is reset from edge e2, and each partition one edge later, from a
-register beside it. ``test_mode`` bypasses the synchronizer.
+register beside it.
+
+``test_mode`` is high only in scan test. It bypasses the synchronizer and
+the partitions' reset registers, so the pin clears the top and every
+partition as soon as it falls. All of them leave reset together and take
+the vector sampled at the first clk_smp edge after the release, and
+``out_valid`` is high from 8 cycles after that edge.
 
 While the sample domain is in reset, ``out_valid`` is low, lanes and reference
 are ignored, and AHB accesses to the sample domain end with ERROR. The reset
@@ -444,6 +450,28 @@ like any AHB input. Under ``hresetn`` alone the data path runs on with its
 present settings, and the sample domain finishes or drops a request in flight
 by the handshake rules. ``hresetn`` must be held low for at least 2 hclk
 cycles, so that the sample side sees the request fall.
+
+The slave takes a transfer at the first hclk edge at which ``hresetn`` is
+high (edge A), and that transfer crosses by the handshake rules of the
+interface description: its request rises at edge A+1, and the access is
+taken, and a write takes effect, in cycle T. Two things left over from before
+the reset can hold it back:
+
+- An acknowledge that was high when the request fell must be seen low by the
+  AHB side before the request rises.
+- An access that the sample side took before the reset runs to its end, and
+  the next access is taken only after it. After a coefficient read taken in
+  cycle T0 that is cycle T0+13 (its value is ready in cycle T0+11), and after
+  a bank read taken in T0 it is cycle T0+4.
+
+So a register access in the first transfer is taken at the fifth clk_smp
+edge after edge A when the reset cut nothing short, and at the ninth at the
+latest, however long ``hresetn`` was held. A bank access, coefficient read or
+PROF_CMD write also waits for a running load, store or coefficient read, as
+at any time. For example, ``hresetn`` falls in cycle T0 of a
+coefficient read and is held for two hclk cycles, so edge A comes six cycles
+later. A CTRL write in the first transfer would be taken in cycle T0+11, but
+waits until cycle T0+13.
 
 Clock gates
 -----------
@@ -499,5 +527,31 @@ budgets, counted from the mean clock arrival:
      - 10 ns
 
 The input budget leaves the partition 3.0 ns from its pin to its input
-register, and the output budget leaves the top 2.5 ns of wire after a
-register's clock-to-output. Every minimum is 0.
+register, and the output budget leaves it 2.5 ns from a register's clock
+edge to its pin. Every minimum is 0.
+
+Because the budgets count from the partition's mean register arrival, the
+top's registers at the other end of each port must be clocked at about the
+same time, and the top's tree balances the partitions' insertion delay for
+that. The budgets leave room for an offset in one direction each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top register on a partition port path
+     - Clock against the partition's mean register arrival
+   * - launches into a partition input
+     - at most 0.4 ns later
+   * - captures a partition output
+     - at most 1.0 ns earlier
+
+A launching register has the 3.5 ns input budget for its clock-to-output
+(about 0.4 ns at the slow corner) and up to 2.7 ns of wire, which leaves
+0.4 ns. A capturing register has the 4.0 ns output budget for the same wire
+and its setup time (about 0.3 ns), which leaves 1.0 ns. An early launch or a
+late capture costs only hold margin, which the top repairs against the
+partition's timing view, so no bound is set on it. The bound applies to
+``clk_smp`` at the slow and fast corners, with each register's arrival taken
+midway between its early and late arrival. It is held in ``shift`` as well,
+since that mode runs on the same tree. Memory clock pins sit on no port
+path, and ``hclk`` reaches no partition.

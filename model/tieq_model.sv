@@ -22,6 +22,7 @@ package tieq_model_pkg;
     logic [31:0] wdata;
     logic [2:0]  size;
     longint      t_cycle;
+    longint      finish_cycle;
     bit          taken;
     bit          dropped;
     bit          done;
@@ -148,6 +149,9 @@ package tieq_model_pkg;
     // accesses waiting for their cycle T, and one waiting for the sequencer
     tieq_txn pending[$];
     tieq_txn queued;
+
+    // first cycle in which the control can take another access
+    longint  ctrl_free;
 
     // profile bank, slice by slice, with what is known of it
     logic [31:0] bank[256][6];
@@ -303,6 +307,7 @@ package tieq_model_pkg;
       frame = 0;
       seq_op = OP_NONE;
       seq_end = -1;
+      ctrl_free = 0;
       if (seq_txn != null) begin
         seq_txn.dropped = 1;
         seq_txn.done = 1;
@@ -573,6 +578,27 @@ package tieq_model_pkg;
       t.done_cycle = cycle;
     endfunction
 
+    // Control
+
+    // An access taken in cycle T has its result in cycle F = T + delay: T-1
+    // for a register access or a write, T+2 for a bank read and T+11 for a
+    // coefficient read. Its acknowledge rises at edge F+1, and the control
+    // takes its next access in cycle F+2 at the earliest.
+    function void mark_taken(tieq_txn t, int delay);
+      t.taken = 1;
+      t.t_cycle = cycle;
+      t.finish_cycle = cycle + delay;
+      ctrl_free = cycle + delay + 2;
+    endfunction
+
+    // Whether the acknowledge of an access cut short by hresetn stays low,
+    // asked in the first cycle in which the sample side sees the request low
+    function bit ack_stays_low(tieq_txn t);
+      if (t == null) return 1;
+      if (!t.taken) return t.dropped;
+      return t.finish_cycle >= cycle;
+    endfunction
+
     // Sequencer
 
     function bit uses_sequencer(tieq_txn t);
@@ -623,8 +649,9 @@ package tieq_model_pkg;
     function void take_sequencer_access(tieq_txn t);
       int a;
       a = int'(t.addr);
-      t.taken = 1;
-      t.t_cycle = cycle;
+      if (a >= 'h2000 && !t.write) mark_taken(t, 2);
+      else if (a >= 'h1000 && a < 'h2000) mark_taken(t, 11);
+      else mark_taken(t, -1);
       if (a >= 'h2000) begin
         if (t.write) begin
           write_bank(int'(t.addr[12:5]), int'(t.addr[4:2]), t.wdata);
@@ -674,7 +701,7 @@ package tieq_model_pkg;
 
     // One clk_smp edge, with the inputs sampled at that edge
 
-    function void step(bit rst_pin, logic [79:0] lanes, bit rv, logic [11:0] rd);
+    function void step(bit rst_pin, logic [79:0] lanes, bit rv, logic [11:0] rd, bit test_mode);
       int slot;
       bit taken_ok;
       tieq_txn due[$];
@@ -688,8 +715,14 @@ package tieq_model_pkg;
       rst_stage1 = rst_pin;
       top_rst_prev2 = top_rst_prev;
       top_rst_prev = top_rst;
-      top_rst = !rst_int || !rst_int_prev;
-      part_rst = top_rst_prev;
+      if (test_mode) begin
+        // the pin clears the top and the partitions directly
+        top_rst = !rst_pin;
+        part_rst = top_rst;
+      end else begin
+        top_rst = !rst_int || !rst_int_prev;
+        part_rst = top_rst_prev;
+      end
       if (top_rst) begin
         seen_reset = 1;
         last_top_rst = cycle;
@@ -698,6 +731,7 @@ package tieq_model_pkg;
       // accesses of cycle T: reads see cycle T-1, before anything moves
       taken_ok = !top_rst && !top_rst_prev && !top_rst_prev2;
       for (int i = 0; i < pending.size(); ) begin
+        if (pending[i].t_cycle < ctrl_free) pending[i].t_cycle = ctrl_free;
         if (pending[i].dropped) begin
           pending.delete(i);
         end else if (pending[i].t_cycle <= cycle) begin
@@ -712,7 +746,7 @@ package tieq_model_pkg;
           due[i].dropped = 1;
           due[i].done = 1;
         end else if (!due[i].write && !uses_sequencer(due[i])) begin
-          due[i].taken = 1;
+          mark_taken(due[i], -1);
           read_register(due[i]);
         end
       end
@@ -786,7 +820,7 @@ package tieq_model_pkg;
               take_sequencer_access(due[i]);
             end
           end else begin
-            due[i].taken = 1;
+            mark_taken(due[i], -1);
             write_register(due[i]);
           end
         end

@@ -50,6 +50,10 @@ step macros make macros
 # Reset behaviour of the RTL
 step reset_x_rtl make reset-x-rtl
 
+# Resets from a random start, and the reset check on bad inputs
+step reset_random make reset-random
+step reset_random_selftest make reset-random-selftest
+
 # Synthesis
 step synth_part make synth-part
 step synth_top make synth-top

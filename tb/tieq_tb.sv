@@ -111,6 +111,8 @@ module tieq_tb;
   // Run settings
   real    period;
   string  test_name;
+  string  power_on;
+  bit     bus_in_reset;
   int     seed;
   int     errors;
   int     group_errors;
@@ -300,6 +302,9 @@ module tieq_tb;
   real      hrst_fall_time;
   bit       hrst_fall_seen;
   longint   hrst_fall_call;
+  tb_xfer   cut_xfer;
+  bit       cut_known;
+  bit       ack_clear;
   real      rst_rise_time;
   int       vector_count;
   int       valid_count;
@@ -311,7 +316,7 @@ module tieq_tb;
     logic rv;
     logic [11:0] rd;
 
-    m.step(rst_smp_n, lane_data, ref_valid, ref_data);
+    m.step(rst_smp_n, lane_data, ref_valid, ref_data, test_mode);
     if (trace) $display("TRACE cycle %0d rv %b locked %b armed %b cand %b highs %0d rslot %0d reset %b", m.cycle, ref_valid,
                         m.locked, m.armed, m.cand_valid, m.highs, m.rslot, m.top_rst);
 
@@ -324,7 +329,10 @@ module tieq_tb;
     end
 
     // a request that falls under hresetn is seen low from edge S1'+1
-    if (hrst_fall_call == m.cycle) m.request_fall();
+    if (hrst_fall_call == m.cycle) begin
+      m.request_fall();
+      ack_clear = cut_known && m.ack_stays_low(cut_xfer == null ? null : cut_xfer.txn);
+    end
     if (hrst_fall_seen) begin
       hrst_fall_seen = 0;
       hrst_fall_call = m.cycle + 1;
@@ -372,6 +380,7 @@ module tieq_tb;
   // AHB master and response checks
 
   localparam int GAP = 8;
+  localparam logic [31:0] IN_RESET_CTRL = 32'h0000_0F53;
 
   tb_xfer xfer_queue[$];
   tb_xfer address_phase;
@@ -433,6 +442,14 @@ module tieq_tb;
       end
     endcase
   endtask
+
+  // The first transfer after hresetn is timed only when no acknowledge from
+  // before the reset can still be high, so that its request rises at A+1
+  always @(negedge hresetn) begin
+    cut_xfer = data_phase;
+    cut_known = data_phase == null ? hedge - last_smp_end >= GAP : data_phase.timed;
+    ack_clear = 0;
+  end
 
   function automatic bit may_start(tb_xfer x);
     if (x.pipelined) return 1;
@@ -519,7 +536,7 @@ module tieq_tb;
           if (x.sel && x.trans[1]) begin
             data_phase = x;
             x.timed = x.kind == KIND_SMP && !x.force_untimed && hedge - last_smp_end >= GAP &&
-                      hedge - last_hrst_release >= 12 && !reset_near($realtime - 16.0 * period);
+                      (hedge - last_hrst_release >= 12 || ack_clear) && !reset_near($realtime - 16.0 * period);
             if (x.timed) request_next = x;
           end else begin
             x.complete = 1;
@@ -537,6 +554,13 @@ module tieq_tb;
         htrans <= address_phase.trans;
         hwrite <= address_phase.txn.write;
         hsize <= address_phase.txn.size;
+      end else if (!hresetn && bus_in_reset) begin
+        // a write that the slave must ignore, since it is in reset
+        hsel <= 1;
+        haddr <= (rand32() & 1) ? 14'h04 : 14'h2000;
+        htrans <= 2'b10;
+        hwrite <= 1;
+        hsize <= 3'b010;
       end else begin
         hsel <= 0;
         haddr <= 14'(rand32());
@@ -613,11 +637,23 @@ module tieq_tb;
     while (xfer_queue.size() > 0 || address_phase != null || data_phase != null) @(posedge hclk);
   endtask
 
-  // rst_smp_n low for 'length' cycles, changing in the middle of a cycle
+  // rst_smp_n low for 'length' cycles, changing in the middle of a cycle.
+  // With +bus_in_reset, once the AHB side has been reset, a CTRL write is
+  // posted three cycles in, and it must end with ERROR and change nothing.
   task automatic smp_reset(int length);
     @(posedge clk_smp);
     #(period / 2.0);
     rst_smp_n = 0;
+    if (bus_in_reset && bus_started) begin
+      fork
+        begin
+          tb_xfer x;
+          cycles(3);
+          x = post(14'h04, 1, IN_RESET_CTRL);
+          x.no_gap = 1;
+        end
+      join_none
+    end
     repeat (length) @(posedge clk_smp);
     #(period / 2.0);
     rst_smp_n = 1;
@@ -629,6 +665,44 @@ module tieq_tb;
     repeat (length) @(posedge hclk);
     #0.5;
     hresetn = 1;
+  endtask
+
+  // hresetn low for exactly 'length' hclk periods, from just after an edge
+  task automatic ahb_reset_periods(int length);
+    @(posedge hclk);
+    #0.5;
+    hresetn = 0;
+    repeat (length) @(posedge hclk);
+    #0.5;
+    hresetn = 1;
+  endtask
+
+  // Power-on from an unknown state, each reset at its least length. With
+  // 'smp' the sample domain is still unknown while hresetn acts, and with
+  // 'ahb' the AHB side while rst_smp_n acts.
+  task automatic power_on_reset(string order);
+    #(real'(rand_range(0, 1000)) / 1000.0 * period);
+    case (order)
+      "smp": begin
+        ahb_reset_periods(2);
+        hcycles(4);
+        smp_reset(8);
+      end
+      "ahb": begin
+        smp_reset(8);
+        cycles(12);
+        ahb_reset_periods(2);
+      end
+      "both": begin
+        fork
+          smp_reset(8);
+          ahb_reset_periods(2);
+        join
+      end
+      default: fail({"unknown power-on order ", order});
+    endcase
+    cycles(12);
+    wait_idle();
   endtask
 
   task automatic reset_all(int length);
@@ -733,6 +807,9 @@ module tieq_tb;
     hrst_fall_time = -1.0;
     hrst_fall_seen = 0;
     hrst_fall_call = -1;
+    cut_xfer = null;
+    cut_known = 0;
+    ack_clear = 0;
     rst_rise_time = -1000.0;
     rst_smp_n = 1;
     hresetn = 1;
@@ -757,6 +834,7 @@ module tieq_tb;
     foreach (sched_valid[i]) sched_valid[i] = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    bus_in_reset = $test$plusargs("bus_in_reset");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (rng_state == 0) rng_state = 1;
     for (int i = 0; i < 3; i++) begin
@@ -781,8 +859,12 @@ module tieq_tb;
     join_none
 
     // the first reset starts from whatever state the design powered up in
-    #(period * 3.0 + real'(rand_range(0, 1000)) / 1000.0 * period);
-    reset_all(8 + rand_range(0, 4));
+    if ($value$plusargs("power_on=%s", power_on)) begin
+      power_on_reset(power_on);
+    end else begin
+      #(period * 3.0 + real'(rand_range(0, 1000)) / 1000.0 * period);
+      reset_all(8 + rand_range(0, 4));
+    end
 
     case (test_name)
       "workload":  test_workload();
@@ -795,6 +877,9 @@ module tieq_tb;
       "phases":    test_phases();
       "rounding":  test_rounding();
       "monitor":   test_monitor();
+      "reset_both": test_reset_both();
+      "test_mode": smp_reset_test_mode();
+      "first_transfer": first_after_ahb_reset();
       default: fail({"unknown test ", test_name});
     endcase
     wait_idle();

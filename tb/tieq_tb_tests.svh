@@ -302,6 +302,18 @@
     cycles(20);
     rd_check(14'h04);
     check_bin(9);
+
+    // Every address one bit away from ID, a register, an MSE, a coefficient
+    // or a bank word, so that each address bit of the decode is seen
+    group("address decode");
+    begin
+      logic [13:0] bases[5] = '{14'h0000, 14'h0004, 14'h0044, 14'h1024, 14'h2044};
+      foreach (bases[i])
+        for (int b = 2; b < 14; b++) begin
+          x = post(bases[i] ^ 14'(1 << b), 0, 0);
+          wait_xfer(x);
+        end
+    end
   endtask
 
   // rst_smp_n alone, in mid-traffic and in every cycle of a transfer
@@ -396,6 +408,64 @@
       wait_armed();
       cycles(30);
     end
+
+    smp_reset_test_mode();
+  endtask
+
+  // rst_smp_n with test_mode high clears the top and the partitions while it
+  // is low, and in functional use through the synchronizer from edge e2. The
+  // pin changes late in the cycle, so that the output check of that cycle
+  // comes first.
+  task automatic pin_reset(bit bypass, int length);
+    tb_xfer x;
+    @(posedge clk_smp);
+    #(period / 2.0);
+    test_mode = bypass;
+    cycles(3);
+    @(posedge clk_smp);
+    #(0.75 * period);
+    rst_smp_n = 0;
+    #(0.2 * period);
+    if (bypass) check(out_valid === 1'b0, "test_mode: out_valid still high after rst_smp_n fell");
+    else check(out_valid === 1'b1, "functional reset: out_valid fell before the synchronizer");
+    @(negedge clk_smp);
+    check(out_valid === !bypass, $sformatf("out_valid %b one edge after rst_smp_n fell", out_valid));
+    @(negedge clk_smp);
+    check(out_valid === 1'b0, "out_valid still high two edges after rst_smp_n fell");
+    x = post(14'h04, 1, ctrl_word(1, 1, 3, 3));
+    x.no_gap = 1;
+    repeat (length - 2) @(posedge clk_smp);
+    #(0.75 * period);
+    rst_smp_n = 1;
+    wait_xfer(x);
+    check(x.resp, "CTRL write while the sample domain is in reset: OKAY");
+    cycles(4);
+    #(period / 2.0);
+    test_mode = 0;
+  endtask
+
+  task automatic smp_reset_test_mode();
+    tb_xfer x;
+    group("smp reset in test_mode and in functional use");
+    lane_mode = LM_TONES;
+    set_reference(RM_IDEAL, 40, 2);
+    configure(40, 2, ctrl_word(1, 0, 7, 4));
+    wait_armed();
+    for (int i = 0; i < 6; i++) begin
+      cycles(rand_range(20, 40));
+      pin_reset(i % 2 == 0, 8 + (i / 2) * 3);
+      x = post(14'h04, 0, 0);
+      x.no_gap = 1;
+      wait_xfer(x);
+      hcycles(14);
+      rd_check(14'h04);
+      rd_check(14'h08);
+      configure(40, 2, ctrl_word(1, 0, 7, 4));
+      wait_armed();
+      cycles(60);
+      for (int p = 0; p < 8; p += 3) rd_check(14'h1000 + 14'(32 * p + 4 * LO));
+      check_status();
+    end
   endtask
 
   // hresetn alone, in mid-traffic, in every cycle of a transfer, and with rst_smp_n
@@ -479,6 +549,99 @@
       configure(33, 5, ctrl_word(1, 0, 8, 4));
       wait_armed();
       cycles(40);
+    end
+
+    first_after_ahb_reset();
+  endtask
+
+  // hresetn cuts short a coefficient or bank read that the sample side has
+  // taken, and the first transfer after the release is timed. A register
+  // access waits until the read is done (cycle T0+13 after a coefficient
+  // read). The read's hold keeps every hit from adapting meanwhile, so a
+  // REF_CFG write taken early would show only in HOLD_SKIPS: hits in the
+  // hold count there only while locked.
+  task automatic first_after_ahb_reset();
+    tb_xfer x, y;
+    longint t0;
+    int latest;
+    group("first transfer after hresetn");
+    lane_mode = LM_TONES;
+    set_reference(RM_RANDOM, 33, 5);
+    configure(33, 5, ctrl_word(1, 0, 6, 4));
+    wait_armed();
+    latest = 0;
+    for (int i = 0; i < 24; i++) begin
+      int k;
+      bit bank, relock;
+      k = i % 12;
+      bank = k >= 10;
+      relock = i >= 12 && k < 4;
+      cycles(rand_range(4, 12));
+      if (bank) x = post(14'h2000 + 14'(32 * rand_range(0, 255) + 4 * (i % 6)), 0, 0);
+      else x = post(14'h1000 + 14'(32 * (i % 8) + 4 * (k % TAPS)), 0, 0);
+      while (!x.txn.taken && !x.complete) @(negedge clk_smp);
+      check(x.timed && x.txn.taken, "read before hresetn not timed");
+      t0 = x.txn.t_cycle;
+      while (m.cycle < t0 + (bank ? 0 : k)) @(negedge clk_smp);
+      #(2.5 * real'(i / 12));
+      ahb_reset(2);
+      if (relock) y = post(14'h08, 1, 32'h0005_0021);
+      else y = post(14'h04, 1, ctrl_word(i % 4 != 1, 0, 4 + i % 4, 4));
+      y.no_gap = 1;
+      wait_xfer(y);
+      check(y.timed && y.txn.taken, $sformatf("first transfer after hresetn not timed (T0+%0d)", k));
+      check(y.txn.t_cycle <= y.a_smp + 9, $sformatf("first transfer after hresetn taken %0d cycles after A",
+                                                    y.txn.t_cycle - y.a_smp));
+      if (trace) $display("TRACE first transfer: T0 %0d, A at cycle %0d, T %0d", t0, y.a_smp, y.txn.t_cycle);
+      if (y.txn.t_cycle - y.a_smp > latest) latest = int'(y.txn.t_cycle - y.a_smp);
+      cycles(20);
+      rd_check(14'h1000 + 14'(32 * (i % 8) + 4 * LO));
+      if (relock) wait_armed();
+      check_status();
+    end
+    $display("FIGURE first_transfer_after_hresetn_cycles %0d", latest);
+  endtask
+
+  // Both resets at their least lengths, in either order or overlapping, with
+  // a write in flight and a write and read in the first cycle after
+  task automatic test_reset_both();
+    tb_xfer x, y;
+    group("both resets at their least lengths");
+    lane_mode = LM_TONES;
+    set_reference(RM_IDEAL, 33, 5);
+    configure(33, 5, ctrl_word(1, 0, 8, 4));
+    write_profile(2, 20000);
+    wait_armed();
+    for (int i = 0; i < 12; i++) begin
+      int lead;
+      x = post(i[0] ? 14'h04 : 14'h2100, 1, ctrl_word(1, 1, i, i));
+      cycles(rand_range(0, 12));
+      lead = rand_range(-12, 12);
+      fork
+        begin
+          if (lead > 0) cycles(lead);
+          smp_reset(8);
+        end
+        begin
+          if (lead < 0) cycles(-lead);
+          #(real'(rand_range(0, 130)) / 10.0);
+          ahb_reset(2);
+        end
+      join
+      x = post(14'h04, 1, ctrl_word(1, 0, 6, 3));
+      x.no_gap = 1;
+      y = post(14'h04, 0, 0);
+      y.pipelined = 1;
+      wait_xfer(y);
+      hcycles(16);
+      rd_check(14'h04);
+      rd_check(14'h2100);
+      configure(33, 5, ctrl_word(1, 0, 8, 4));
+      if (i % 3 == 0) wr(14'h1C, 32'h0000_0102);
+      wait_armed();
+      cycles(40);
+      check_status();
+      rd_check(14'h1000 + 14'(32 * (i % 8) + 4 * LO));
     end
   endtask
 
@@ -826,4 +989,21 @@
     wr(14'h04, ctrl_word(0, 0, 8, 14));
     cycles(9 * (1 << 14) + 200);
     for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
+
+    // After this reset no register is written before the MSE reads, since
+    // a CTRL write would clear the window counts that the reset must clear.
+    // The reference matches REF_CFG's reset value, and CTRL's gives windows
+    // of 2^10 errors.
+    group("monitor after a reset");
+    set_reference(RM_OFFSET, 64, 0);
+    ref_offset = 300;
+    configure(64, 0, ctrl_word(0, 0, 8, 10));
+    wait_armed();
+    cycles(9 * 400);
+    smp_reset(8);
+    ref_offset = 250;
+    wait_armed();
+    cycles(9 * 1024 + 100);
+    for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
+    check_status();
   endtask
