@@ -1,5 +1,6 @@
 name,figure,value
 tieq_part,bench_adapt_loop_cycles,8
+tieq_part,bench_first_transfer_after_hresetn_cycles,8
 tieq_part,bench_profile_load_cycles,3
 tieq_part,bench_vectors_per_cycle,1
 tieq_part,cell_area_um2,376463
@@ -15,6 +16,7 @@ tieq_part,synth_cells,21689
 tieq_part,timed_endpoints,10562
 tieq_part,wire_length_um,1.80173e+06
 tieq_top,bench_adapt_loop_cycles,8
+tieq_top,bench_first_transfer_after_hresetn_cycles,8
 tieq_top,bench_profile_load_cycles,3
 tieq_top,bench_vectors_per_cycle,1
 tieq_top,cell_area_um2,228177
