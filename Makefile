@@ -282,11 +282,12 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # Release: the whole flow and both levels' release runs from a clean checkout
-# with an empty build folder, then every own check
+# with an empty build folder, then every own check. The macro list, which make
+# writes from the kit before any target, may stand in it.
 .PHONY: release
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; exit 1; }
-	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null | grep -v '^macros$$')" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
 	@echo "release of $$(git rev-parse --short HEAD), started $$(date -u '+%F %T')"
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	@echo "RELEASE PASS $$(git rev-parse --short HEAD), ended $$(date -u '+%F %T')"
