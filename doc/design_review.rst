@@ -74,9 +74,12 @@ testbench run or flow run that covers it. Bench runs are named by their
      - high
      - Band heights from a per-band wire list held to half the horizontal
        tracks; one lane bus each way; shared return buses.
-     - the top's global route with no overflow and its detailed route with
-       no violation (runs/top_backend.rst), and the wire list in the
-       floorplan document
+     - the top's detailed route with no violation and sign-off's routing
+       check, and the wire list in the floorplan document. Since the flow
+       was correlated with sign-off (run tb-12), global route leaves 37
+       tracks over on 37 gcell edges between the bank's rows, in the hub
+       and not in the bands, which detailed routing clears
+       (runs/top_backend.rst)
    * - R8
      - The profile load had no spare cycle with a transport register in the
        south band.

@@ -48,6 +48,19 @@ of the build is made from the installed kit by ``scripts/macro_list.py``, which
 leaves that shape out, and ``scripts/check_withdrawn.py`` fails the build if it
 appears in a netlist, a macro list or a GDS.
 
+Size
+----
+
+The block was planned at about 134,000 standard cells as placed, about
+29,000 in each partition and 18,000 at the top, with 22 SRAMs, and ``TAPS``
+was to be set within 4 to 8 to come nearest that total. At ``TAPS`` = 8, the
+largest accepted value, the design has 94,117 standard cells after synthesis
+(21,689 in a partition and 7,361 at the top), 105,384 as placed and 116,153
+as routed, counting no tap, tie or fill cells, with the 22 SRAMs as planned.
+That is 79% of the planned size as placed, so ``TAPS`` stays at 8. The
+counts by kind are in the run record "Cell counts, placed and routed"
+(``make cell-counts`` on the release build).
+
 Number formats
 ==============
 

@@ -198,3 +198,59 @@ metal joins it) and flat timing across the partitions have not been run on
 the routed top. Its timing uses the partition's Liberty views as they stood
 at top-25, and a new partition layout needs the top placed and routed again
 from ``make place-top``.
+
+Correlated build (tb-12)
+========================
+
+From commit 25f80f1 every stage reads the vias' resistance and the slow
+corner's capacitance as sign-off does (runs/correlation.rst), so placement
+and repair size the hub's long nets for their real delay. Run tb-12 is the
+top's back end of that build (``make final-top`` after ``make place-top``,
+on the partition of be-23). The release build of commit 5783aa3 repeats it
+file for file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tb-11
+     - tb-12
+   * - Global route overflow left for detailed routing (tracks, gcell edges)
+     - 0
+     - 37 on 37 (4 edges short)
+   * - Router violations after detailed routing
+     - 0
+     - 0
+   * - Setup on the extracted routes, flow (ns)
+     - +0.50 (0.45 kept in hand)
+     - +0.54
+   * - Setup and hold at sign-off (ns)
+     - +0.045, +0.123
+     - +0.554, +0.104
+
+The overflow of tb-12 lies in the hub, in the channel between the bank's
+macro rows (x 2520 to 2930 um, y 440 to 476 um), where the read and write
+words of the bank cross the repair buffers of the profile bus. Detailed
+routing clears it with no violation, and sign-off's routing and DRC checks
+pass. Two tries at global route, on scratch copies of tb-12 with a
+``make grt-top`` each, lowered the reserves of Metal3 and Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserves at global route
+     - Overflow left
+     - Setup at global route (ns)
+   * - Metal2 0.1, Metal3 0.2, Metal4 0.05, Metal5 0.2 (kept)
+     - 37 on 37
+     - -0.51
+   * - Metal3 and Metal5 at 0.1
+     - 9 on 9
+     - -0.41
+   * - every layer at 0.05
+     - 6 on 6
+     - -0.67
+
+Neither reached zero, since four gcell edges at the macros' top and bottom
+edges stay one track short in every try. The kept setting was left as it is,
+and the overflow stays an open item of R7.
