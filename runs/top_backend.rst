@@ -222,7 +222,7 @@ file for file.
      - 0
      - 0
    * - Setup on the extracted routes, flow (ns)
-     - +0.50 (0.45 kept in hand)
+     - +0.49 (0.45 kept in hand)
      - +0.54
    * - Setup and hold at sign-off (ns)
      - +0.045, +0.123
