@@ -104,10 +104,9 @@ The static drop may reach 3% on each rail. The levels share that limit
 because their drops add. The top has 1.8%, down to the partitions' pins, and
 the partition has 1.2% below its TopMetal1 pins. The figures below are those
 of :doc:`../runs/ir_drop`, at the workload's power at the typical corner
-(168.3 mW for the block, 36.1 mW a partition). The top's figures come from
-the sign-off's power and ir checks alone, fed at the strap ends, on the
-layout of run tb-11. The partition's come from its whole sign-off run of
-commit ad0e918, on the layout of run be-22.
+(171.6 mW for the block, 36.9 mW a partition), from the whole sign-off runs
+of release 1.0 (commit 5783aa3, layouts be-23 and tb-12), the top fed at
+the strap ends.
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +117,14 @@ commit ad0e918, on the layout of run be-22.
      - Sum
      - Limit
    * - ``VDD``
-     - 1.229%
-     - 0.299%
-     - 1.53%
+     - 1.210%
+     - 0.313%
+     - 1.52%
      - 3%
    * - ``VSS``
-     - 1.187%
-     - 0.310%
-     - 1.50%
+     - 1.213%
+     - 0.363%
+     - 1.58%
      - 3%
 
 The sum is an upper bound, because the top's worst point lies in the north
@@ -247,8 +246,8 @@ arrival. Every minimum is 0, every input is assumed to be driven by an
 ``clk_smp`` period inside the block, and it has no hold check.
 
 The mean arrivals below were measured by ``make model-compare`` on the
-routed top of run tb-11, with the parasitics of the top's whole sign-off run
-(:doc:`../runs/top_model`).
+routed top of release 1.0 (run tb-12), with the parasitics of the top's
+whole sign-off run (:doc:`../runs/top_model`).
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +257,17 @@ routed top of run tb-11, with the parasitics of the top's whole sign-off run
      - Typical (ns)
      - Fast (ns)
    * - ``clk_smp``
-     - 3.231
-     - 1.999
-     - 1.318
+     - 3.028
+     - 1.887
+     - 1.259
    * - ``hclk``
-     - 0.547
-     - 0.346
-     - 0.237
+     - 0.581
+     - 0.379
+     - 0.268
 
 For example, at the slow corner the lane bits launched for one edge of
-``clk_smp`` must be stable at their pins 3.231 + 2.4 = 5.631 ns after that
-edge reaches the clock pin, and may change from 3.231 ns after the next
+``clk_smp`` must be stable at their pins 3.028 + 2.4 = 5.428 ns after that
+edge reaches the clock pin, and may change from 3.028 ns after the next
 edge.
 
 Timing model
@@ -297,8 +296,8 @@ Its limits are these:
 - The models count the budgets from the mean arrival, as the budgets are
   defined. The block's own sign-off counts them from one register near the
   mean, with no reconvergence credit, and extracts the layout itself. On
-  the layout of run tb-11 the model's slack differed from the block's by
-  -0.07 to +0.26 ns. ``make model-compare`` bounds each difference over
+  the layout of release 1.0 the model's slack differed from the block's by
+  -0.03 to +0.18 ns. ``make model-compare`` bounds each difference over
   50 ps with a written cause, and passed at all three corners there
   (:doc:`../runs/top_model`).
 
@@ -368,8 +367,8 @@ the build (``make check-withdrawn``).
 What was run on each view
 =========================
 
-The sign-off records are :doc:`../runs/signoff_part` and
-:doc:`../runs/signoff_top`, on the layouts of runs be-22 and tb-11.
+The sign-off record is :doc:`../runs/release`, the release runs of both
+levels on the layouts of runs be-23 and tb-12.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +380,9 @@ The sign-off records are :doc:`../runs/signoff_part` and
      - DRC with the kit's deck and LVS, in the top's whole sign-off run.
        The withdrawn-shape check.
      - The kit's extra DRC rules, which the top's sign-off run leaves out at
-       this size. ``make drc-extra`` runs them by hand, as ``make
-       antenna-strict`` runs a stricter antenna deck, and neither result is
-       in the run records yet. No DRC in the chip's context.
+       this size. ``make drc-extra`` runs them by hand, and ``make
+       antenna-strict`` runs a stricter antenna deck, which found no marker
+       (:doc:`../runs/layout_checks`). No DRC in the chip's context.
    * - Top DEF
      - The sign-off's placement, macros, grid, routing, antenna, power and
        ir checks. The pin and macro tables, the cell counts, and the
@@ -401,8 +400,8 @@ The sign-off records are :doc:`../runs/signoff_part` and
      - LVS or simulation against it.
    * - Top parasitics
      - Read by the timing models and the flat timing. ``make correlate``
-       compares them with the sign-off's extraction, and its result is not
-       in the run records yet.
+       compares them with the sign-off's extraction: the 50 worst setup
+       paths within 25 ps, hold within 6 ps (:doc:`../runs/correlation`).
      - The sign-off's timing, which extracts its own.
    * - Top constraints
      - The withdrawn-shape check.

@@ -414,6 +414,42 @@ read "not run". Area is the die, with the placed standard-cell area after it.
      - 0
      - 6,733,824 / 232,031
      - 0.45 ns of setup in hand on the extracted routes
+   * - part-6
+     - placed
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 1,013,974
+     - estimates from the slow corner's rules with the vias (runs/correlation.rst)
+   * - be-23
+     - routed, final, files for sign-off
+     - 0.00
+     - 0.00
+     - no violation (worst +0.13 ns)
+     - 2
+     - 0
+     - 1,013,974 / 376,463
+     - part-6, repair on the extracted routes with 0.05 ns in hand, load repair at 10%
+   * - top-26
+     - placed
+     - 0.00
+     - 0.00
+     - not run
+     - not read
+     - not run
+     - 6,733,824
+     - part-6's settings, on the views of be-23
+   * - tb-12
+     - routed, final, files for sign-off
+     - 0.00
+     - 0.00
+     - no violation (worst +0.12 ns)
+     - 37
+     - 0
+     - 6,733,824 / 228,177
+     - 0.05 ns of setup in hand on the extracted routes, load repair at 10%
 
 Runs be-4 to be-22 are the partition's back end (``make grt-part``, and for
 be-22 ``make route-part views-part``) from a placement made with the same
@@ -444,6 +480,15 @@ extracted routes from tb-9. Sign-off's own timing of tb-9 to tb-11 is in
 electrical checks. Area of tb-11 is the die, with the top's own routed
 standard-cell area after it.
 
-Records: :doc:`part_read_registers`, :doc:`top_hub_congestion`,
+Runs part-6, be-23, top-26 and tb-12 are the build of the correlated flow
+(commit 25f80f1, repeated file for file by the release build of commit
+5783aa3): ``make place-part views-part place-top final-top``. Their WNS is
+from the placement's report and the flow's final report, hold from the
+repair on the extracted routes, and overflow from the last global route.
+Sign-off's figures for them are in :doc:`release`, and the comparison of the
+flow's extraction with sign-off's in :doc:`correlation`.
+
+Records: :doc:`correlation`, :doc:`layout_checks`, :doc:`release`,
+:doc:`part_read_registers`, :doc:`top_hub_congestion`,
 :doc:`top_hub_placement`, :doc:`check_floorplan_bad_input`,
 :doc:`part_backend`, :doc:`part_routability`, :doc:`top_backend`.

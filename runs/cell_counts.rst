@@ -3,9 +3,11 @@ Cell counts, placed and routed
 ==============================
 
 ``make cell-counts`` counts the cells of both levels by kind, from their DEF,
-and writes the table below to ``build/reports/cell_counts.rst``. The run read
-the build of commit c8ccfdb: the partition of run be-22 and the top of run
-tb-11, each as placed and as routed.
+and writes the table below to ``build/reports/cell_counts.rst``. The run read the
+release build of commit 5783aa3: the partition of run be-23 and the top of
+run tb-12, each as placed and as routed. The first version of this record
+read the build of commit c8ccfdb (be-22 and tb-11), whose figures the
+comparison with the plan keeps beside the new ones.
 
 - Placed: a DEF written from the placed database that each level's back end
   imported (``build/backend/LEVEL/results/.../3_place.odb``). Both databases
@@ -21,10 +23,11 @@ buffers, ``rebuffer``, ``fanout``, ``load_slew`` and ``max_cap`` for repair
 buffers, and ``remap`` for logic cells that timing repair made anew. Any other
 kit cell counts as logic only if its name is one that synthesis gives (a
 numbered cell, a register named after its RTL signal, or an RTL instance).
-Every other name or master stops the count with an error. In this run every
-cell counted as logic was also found by name in the synthesized netlist of
-its level. That comparison was a separate look at the files and is not part
-of the target.
+Every other name or master stops the count with an error. In the first run
+(c8ccfdb build) every cell counted as logic was also found by name in the
+synthesized netlist of its level. That comparison was a separate look at the
+files, is not part of the target, and was not repeated on the release
+build.
 
 .. list-table::
    :header-rows: 1
@@ -37,61 +40,61 @@ of the target.
      - Whole block, placed
      - Whole block, routed
    * - Logic cells of synthesis, registers and clock gates included
-     - 20,378
-     - 20,326
-     - 6,813
-     - 6,782
-     - 88,325
-     - 88,086
+     - 20,366
+     - 20,328
+     - 6,817
+     - 6,764
+     - 88,281
+     - 88,076
    * - Logic cells rebuilt by timing repair (remap)
-     - 217
-     - 270
-     - 11
-     - 21
-     - 879
-     - 1,101
+     - 209
+     - 209
+     - 0
+     - 31
+     - 836
+     - 867
    * - Port buffers
      - 386
      - 386
-     - 300
-     - 299
-     - 1,844
-     - 1,843
+     - 303
+     - 303
+     - 1,847
+     - 1,847
    * - Repair buffers (rebuffer, fanout, load_slew, max_cap)
-     - 2,600
-     - 2,831
-     - 4,432
-     - 4,540
-     - 14,832
-     - 15,864
+     - 2,695
+     - 2,820
+     - 3,639
+     - 3,724
+     - 14,419
+     - 15,004
    * - Hold buffers
-     - 4
-     - 230
-     - 5
-     - 779
-     - 21
-     - 1,699
+     - 0
+     - 778
+     - 1
+     - 928
+     - 1
+     - 4,040
    * - Clock tree buffers and inverters
      - 0
-     - 583
+     - 694
      - 0
-     - 675
+     - 660
      - 0
-     - 3,007
+     - 3,436
    * - Tie cells
-     - 1,317
-     - 1,317
-     - 840
-     - 848
-     - 6,108
-     - 6,116
+     - 1,323
+     - 1,323
+     - 849
+     - 857
+     - 6,141
+     - 6,149
    * - Antenna diodes
      - 0
-     - 332
+     - 333
      - 0
-     - 1,554
+     - 1,551
      - 0
-     - 2,882
+     - 2,883
    * - Tap cells
      - 0
      - 0
@@ -101,32 +104,32 @@ of the target.
      - 0
    * - Fill and decap cells
      - 0
-     - 55,975
+     - 54,422
      - 0
-     - 540,771
+     - 541,698
      - 0
-     - 764,671
+     - 759,386
    * - All standard cells
-     - 24,902
-     - 82,250
-     - 12,401
-     - 556,269
-     - 112,009
-     - 885,269
+     - 24,979
+     - 81,293
+     - 11,609
+     - 556,516
+     - 111,525
+     - 881,688
    * - Standard cells without tap, tie and fill cells
-     - 23,585
-     - 24,958
-     - 11,561
-     - 14,650
-     - 105,901
-     - 114,482
+     - 23,656
+     - 25,548
+     - 10,760
+     - 13,961
+     - 105,384
+     - 116,153
    * - Port, repair, hold and tree buffers of these
-     - 2,990
-     - 4,030
-     - 4,737
-     - 6,293
-     - 16,697
-     - 22,413
+     - 3,081
+     - 4,678
+     - 3,943
+     - 5,615
+     - 16,267
+     - 24,327
    * - SRAM macros
      - 4
      - 4
@@ -146,7 +149,7 @@ The whole block is the top plus four times the partition. The kit has no
 tap cell, so that row stays at zero. Antenna diodes are counted among the
 standard cells without tap, tie and fill cells, and are all added at global
 and detailed route. The routed top's standard cells less its fill cells come
-to 15,498 and the partition's to 26,275, the figures that the sign-off's
+to 14,818 and the partition's to 26,871, the figures that the sign-off's
 placement check reports for the same files.
 
 The clock tree and hold rows agree with the back end's own logs. The tree
@@ -154,13 +157,13 @@ builder reports, for the partition and for the top's two clocks:
 
 .. code-block:: text
 
-   [INFO CTS-0018]     Created 583 clock buffers.
-   [INFO CTS-0018]     Created 652 clock buffers.
-   [INFO CTS-0018]     Created 23 clock buffers.
+   [INFO CTS-0018]     Created 694 clock buffers.
+   [INFO CTS-0018]     Created 630 clock buffers.
+   [INFO CTS-0018]     Created 30 clock buffers.
 
-Hold repair inserted 226 buffers in the partition's back end, on top of the
-4 from placement. In the top's back end it inserted 776, on top of 5 from
-placement, and the routed top holds 779 of them.
+Hold repair inserted 778 buffers in the partition's back end (245, 18 and
+515 in its rounds after the tree, at global route and on the extracted
+routes), and 928 in the top's, which the routed layouts hold.
 
 Against the planned size
 ========================
@@ -182,21 +185,23 @@ the sign-off's size check reads them.
    * - Partition
      - 29,000
      - 21,689
-     - 23,585
-     - 24,958
-     - 81%
+     - 23,656 (23,585)
+     - 25,548 (24,958)
+     - 82%
    * - Top
      - 18,000
      - 7,361
-     - 11,561
-     - 14,650
-     - 64%
+     - 10,760 (11,561)
+     - 13,961 (14,650)
+     - 60%
    * - Whole block
      - 134,000
      - 94,117
-     - 105,901
-     - 114,482
+     - 105,384 (105,901)
+     - 116,153 (114,482)
      - 79%
+
+Figures in brackets are those of the c8ccfdb build.
 
 The SRAM count matches the plan, with 4 in each partition and 6 at the
 top. The cell count stays below it at every stage. ``TAPS`` sets the size of
@@ -204,13 +209,12 @@ the filters, the sample history and the LMS engine, and it was chosen at the
 first synthesis (:doc:`synthesis`) within its accepted range of 4 to 8, to
 come nearest the planned total. The design came out smaller than planned
 even at ``TAPS`` = 8, the top of that range, so ``TAPS`` stays at 8, and the
-range allows none larger. As placed, layout adds 17,576 cells (repair, port
-and hold buffers, and logic rebuilt by repair) and removes about 5,800 of the
-netlist's, its buffers and some inverters among them, a net gain of 11,784.
-Routing adds 8,581 more, mostly the clock trees (3,007), antenna diodes
-(2,882) and hold buffers (1,678). The block then ends at 79% of the plan as
-placed and 85% as routed. The top is furthest from its share, at 64% as
-placed.
+range allows none larger. As placed, layout adds repair, port and hold
+buffers and logic rebuilt by repair, and removes some of the netlist's
+buffers and inverters, a net gain of 11,267 cells. Routing adds 10,769 more,
+mostly the clock trees (3,436), antenna diodes (2,883) and hold buffers
+(4,039). The block then ends at 79% of the plan as placed and 87% as routed.
+The top is furthest from its share, at 60% as placed.
 
 The first synthesis run records 7,922 cells at the top, and 94,694 for the
 whole block with the macros, from the top's RTL of commit 9c375ce. The top
@@ -221,7 +225,7 @@ without.
 What was not checked
 ====================
 
-The counts cover the layouts of be-22 and tb-11 only. The placed counts are
+The counts cover the layouts of be-22 and tb-11, and of be-23 and tb-12. The placed counts are
 those of the placements these back ends started from, not of earlier
 placement runs in the run table. The names that the script accepts come from
 the flow as it stands. A repair step that names its cells otherwise (for

@@ -15,9 +15,10 @@ the partition's timing view of that corner in place of its netlist
 Reports go to ``build/flat/<mode>-<corner>/``. Commit of the scripts: the
 one that adds this record.
 
-The figures below are from the databases rebuilt with each corner's own
-extraction, which were in ``build/backend`` when this record was written and
-are not yet numbered in the run table. The same scripts were also run on the
+The figures below are from the build of the correlated flow (runs be-23 and
+tb-12, commit 25f80f1), which the release build of commit 5783aa3 repeats
+file for file; the release's own flat run gave the same verdicts
+(runs/release.rst). The same scripts were also run on the
 databases of commit c8ccfdb (runs be-22 and tb-11), with each level extracted
 at both corners by the flow's extraction script into a scratch folder.
 
@@ -71,7 +72,7 @@ corner's setup negative:
    * - Mode, corner
      - c8ccfdb, one extraction
      - c8ccfdb, each corner's
-     - Rebuilt databases, each corner's
+     - be-23 and tb-12, each corner's
    * - func, slow
      - 0.192 / 0.208
      - -0.024 / 0.240
@@ -104,8 +105,9 @@ Setup and hold in ns. The miss on c8ccfdb was the profile bit from
 The top alone on the partition's view missed the same path by 38 ps on these
 parasitics, but met it by 52 ps on the sign-off's own slow extraction, and
 the sign-off reported 45 ps. The flow's slow extraction thus read about
-90 ps more delay on this 3 mm bit than the sign-off's. In the rebuilt
-databases the bit is driven to ``u_part2`` and ``u_part3`` by one buffer,
+90 ps more delay on this 3 mm bit than the sign-off's, which the trial with
+the older extraction engine traced to clock nets (runs/correlation.rst). In
+be-23 and tb-12 the bit is driven to ``u_part2`` and ``u_part3`` by one buffer,
 and the worst profile path into a partition has 0.74 ns of slack.
 
 Clocks
@@ -278,9 +280,8 @@ On c8ccfdb the partition's views had been written from the flow's one
 extraction at nominal capacitance, so the flat session saw slower trees and
 wires inside the partitions than the views did. At the slow corner the
 return and output data then read 150 to 190 ps worse flat in setup and 80
-to 120 ps better in hold, and input hold 30 to 90 ps worse. The views of the
-rebuilt databases come from each corner's extraction, and those differences
-are gone.
+to 120 ps better in hold, and input hold 30 to 90 ps worse. The views of
+be-23 come from each corner's extraction, and those differences are gone.
 
 Failing inputs
 ==============
@@ -309,6 +310,6 @@ Not checked
 - Early launch and late capture at the partitions' ports have no bound, as
   the specification sets none.
 - The top's own timing on the partition's view was compared with the
-  sign-off's only on c8ccfdb. The sign-off's reports in ``build/signoff``
-  are still of those databases, so the rebuilt ones have no such cross-check
-  yet.
+  sign-off's reports only on c8ccfdb. On be-23 and tb-12, ``make
+  correlate`` compares the flow's and the sign-off's parasitics in one timer
+  instead (runs/correlation.rst).

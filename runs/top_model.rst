@@ -4,11 +4,11 @@ Top abstract and timing model
 
 ``make views-top`` writes the routed top's abstract and its timing models for
 the chip, in the pattern of the partition's views: one session a corner
-(slow, typical, fast), on the routed database of run tb-11, in the functional
-mode from the constraints without their driving cells
-(``flow/scripts/top_views.tcl``). Until the flow extracts each corner on its
-own, the flow's one extraction stands for all three corners. Commit of the
-scripts: the one that adds this record.
+(slow, typical, fast), each reading that corner's own extraction, in the
+functional mode from the constraints without their driving cells
+(``flow/scripts/top_views.tcl``). The figures below are from the release
+build of commit 5783aa3 (run tb-12); the first version of this record read
+run tb-11 with the flow's one extraction at every corner.
 
 The models hold the functional mode only, with ``scan_en`` and ``test_mode``
 at 0: setup and hold at every input against ``clk_smp`` or ``hclk``,
@@ -48,12 +48,10 @@ and partition views) in the functional mode, as the sign-off reads the
 constraints. It then puts each corner's model into a wrapper netlist, with
 the clocks propagated to the model's pins, their uncertainty, ``sg13g2_buf_4``
 drivers, 20 fF loads and the 5% derates, and sets every port's delay to its
-budget counted from the block's mean clock arrival (``clk_smp`` 3.231, 1.999
-and 1.318 ns, ``hclk`` 0.547, 0.346 and 0.237 ns at slow, typical and fast).
-Where the two time the same path, the block's figures equal the sign-off's
-own reports: worst functional hold 0.218 ns (typical) and 0.123 ns (fast) at
-the AHB inputs, and setup of ``ref_data[2]`` 1.886 ns against 1.885 ns at
-slow.
+budget counted from the block's mean clock arrival (``clk_smp`` 3.028, 1.887
+and 1.259 ns, ``hclk`` 0.581, 0.379 and 0.268 ns at slow, typical and fast).
+On run tb-11, where the two time the same path, the block's figures equal
+the sign-off's own reports to 1 ps.
 
 Worst slack of each interface on the block, and the model's slack less the
 block's, for the models that ``make views-top`` wrote:
@@ -71,106 +69,107 @@ block's, for the models that ``make views-top`` wrote:
      - Model fast (ps)
    * - Lanes
      - setup
-     - 2.461
-     - 3.073
-     - 3.416
-     - +145
-     - +117
-     - +87
+     - 2.428
+     - 3.068
+     - 3.420
+     - +176
+     - +107
+     - +70
    * - Lanes
      - hold
-     - 0.559
-     - 0.328
-     - 0.199
-     - +203
-     - +94
-     - +49
-   * - Reference
-     - setup
-     - 1.886
-     - 2.495
-     - 2.838
-     - +136
-     - +106
-     - +77
-   * - Reference
-     - hold
-     - 0.542
-     - 0.321
-     - 0.208
-     - +219
-     - +94
-     - +44
-   * - Output
-     - setup
-     - 1.470
-     - 2.446
-     - 3.005
-     - +257
-     - +14
-     - -74
-   * - Output
-     - hold
-     - 0.475
-     - 0.251
-     - 0.155
-     - -35
-     - +36
-     - +28
-   * - AHB-Lite inputs
-     - setup
-     - 3.127
-     - 4.196
-     - 4.823
-     - +49
-     - +3
-     - -16
-   * - AHB-Lite inputs
-     - hold
-     - 0.389
-     - 0.218
-     - 0.123
-     - +35
-     - +26
-     - +23
-   * - AHB-Lite outputs
-     - setup
-     - 4.812
-     - 5.255
-     - 5.510
-     - +64
-     - +6
-     - -15
-   * - AHB-Lite outputs
-     - hold
      - 0.520
-     - 0.300
-     - 0.179
-     - -41
-     - -19
+     - 0.292
+     - 0.172
+     - +126
+     - +80
+     - +55
+   * - Reference
+     - setup
+     - 1.899
+     - 2.508
+     - 2.851
+     - +178
+     - +109
+     - +71
+   * - Reference
+     - hold
+     - 0.554
+     - 0.318
+     - 0.189
+     - +116
+     - +75
+     - +52
+   * - Output
+     - setup
+     - 1.655
+     - 2.562
+     - 3.064
+     - +53
+     - +36
+     - +10
+   * - Output
+     - hold
+     - 0.744
+     - 0.403
+     - 0.214
+     - +97
+     - +57
+     - +35
+   * - AHB-Lite inputs
+     - setup
+     - 3.368
+     - 4.346
+     - 4.921
+     - +16
+     - +12
+     - +9
+   * - AHB-Lite inputs
+     - hold
+     - 0.374
+     - 0.205
+     - 0.119
+     - +25
+     - +17
+     - +12
+   * - AHB-Lite outputs
+     - setup
+     - 4.683
+     - 5.200
+     - 5.484
+     - -16
+     - -17
      - -12
+   * - AHB-Lite outputs
+     - hold
+     - 0.588
+     - 0.325
+     - 0.193
+     - -25
+     - -5
+     - -4
 
-Thirteen differences are over 50 ps, and each has an entry with its bound in
+Fifteen differences are over 50 ps, and each has an entry with its bound in
 ``scripts/model_compare_explained.txt``. The target passes at all three
-corners. Two causes account for them, and we checked each by running the
-comparison once more with that cause taken away:
+corners. Two causes account for them:
 
-- The lanes and the reference gain up to 0.22 ns in the model, in setup and
+- The lanes and the reference gain 52 to 178 ps in the model, in setup and
   hold alike. The sign-off counts their budgets from one register near the
-  mean, at its late arrival for setup (3.393 ns at slow) and its early arrival
-  for hold (3.070 ns), with no reconvergence credit against the capture
-  register, so it spends 5% of the ``clk_smp`` insertion delay on each side.
-  The wrapper counts from the mean, as the budgets are defined. With the
-  wrapper's delays counted from that register's arrivals instead, every input
-  interface agrees within 3 ps at all corners (models written from the
-  sign-off's parasitics). For ``hclk`` the same effect is under 30 ps.
-- The outputs differ with the extraction. Written from the sign-off's own
-  parasitics, the model's output setup differs by +62 ps at slow (from +257)
-  and +25 ps at fast (from -74), and the AHB outputs' setup by -14 ps (from
-  +64).
-  What stays on the outputs is the reconvergence credit that the sign-off
-  gives between an output register and the reference register (up to 129 ps
-  at slow), which a model can't hold.
+  mean, at its late arrival for setup and its early arrival for hold, with
+  no reconvergence credit against the capture register, so it spends 5% of
+  the ``clk_smp`` insertion delay on each side. The wrapper counts from the
+  mean, as the budgets are defined. On run tb-11, with the wrapper's delays
+  counted from that register's arrivals instead, every input interface
+  agreed within 3 ps at all corners (table below).
+- The outputs gain 53 ps in setup and 97 ps in hold at the slow corner, and
+  57 ps in hold at the typical one. The model's clock-to-output arcs carry no
+  derate, while the block's output paths take 5% on a clock and data path of
+  about 2 ns. The chip must derate the arcs itself.
+
+With each corner's own extraction the outputs' differences of run tb-11
+(+257 ps setup at slow, -74 ps at fast), which came from the flow's one
+extraction, are gone, and so are their entries.
+
+The table below is from run tb-11, with the flow's one extraction.
 
 .. list-table:: Slow corner, model's slack less the block's (ps)
    :header-rows: 1
@@ -212,16 +211,9 @@ target ends with ``MODEL-COMPARE FAIL slow``.
 Open points
 ===========
 
-- The views and the hand-off's parasitics come from the flow's one
-  extraction at every corner. Once each corner is extracted on its own, the
-  three entries for the outputs should no longer be needed. The comparison
-  does not flag an entry that is no longer used.
 - Only the functional mode is compared. The scan ports, ``rst_smp_n`` and the
   shift mode are not, and the models hold no shift timing.
-- The lanes' and the reference's hold at the fast corner differ by 49 and
-  44 ps, just inside 50 ps without an entry.
+- The models' clock-to-output arcs carry no derate (see above), and the
+  writer leaves out exceptions with ``-through`` or ``-to``.
 - The LEF was read back only by the layout tool, and the models were timed
   only in the wrapper, not in a chip-level design.
-- A chip team needs the block's mean clock arrival at each corner to set the
-  budgets against the model. The figures above are not yet in the
-  integration notes.
