@@ -22,18 +22,19 @@ afresh at each run and never committed.
 
 .. code-block:: text
 
-   make antenna-strict          # klayout -b -r strict.drc, 2 threads
-   antenna deck: 1354 s
+   make antenna-strict
+   antenna deck: 1533.45 s, 3631260 kB
    build/antenna/top.lyrdb: 0 markers over 31 rules
 
-The deck took 22 minutes and 3.9 GB. It found no marker on any of its 31
-rules (Ant.a to Ant.i, each metal and via), so nothing was changed in
-``flow/scripts/top_block_diodes.tcl``.
+The deck took 26 minutes and 3.6 GB on the release layout (run tb-12). It
+found no marker on any of its 31 rules (Ant.a to Ant.i, each metal and via),
+so nothing was changed in ``flow/scripts/top_block_diodes.tcl``.
 
 To see that the deck finds such a fault, ``make antenna-strict-selftest``
-takes the 1,554 diodes out of a copy of the GDS and runs it again. That run
-took 22 minutes and reported 689 markers, every one on a net into a
-partition's pin:
+takes the partitions' input diodes out of a copy of the GDS and runs it
+again. A first run of the same commands by hand, on the tb-11 GDS with its
+1,554 diodes taken out, took 22 minutes and reported 689 markers, on the
+upper metals of the nets that had lost their diode:
 
 .. code-block:: text
 
@@ -42,10 +43,11 @@ partition's pin:
    Ant.b_Metal5: 143
    Ant.b_TopMetal1: 143
    Ant.b_TopMetal2: 143
-   build/antenna/no_diodes.lyrdb: 689 markers over 31 rules
+   build/antenna/antenna_bad.lyrdb: 689 markers over 31 rules
 
-An earlier run of the deck on the tb-11 GDS (build of c8ccfdb) also found no
-marker.
+The deck on the tb-11 GDS itself found no marker either. The make target's
+own run on the release layout (1,551 diodes taken out) had not ended when
+this was written.
 
 DRC with the kit's extra rules
 ==============================
@@ -56,4 +58,35 @@ include them. ``make drc-extra`` writes a copy of the top's configuration
 under ``build/drc_extra/`` without that setting and runs ``signoff run ...
 --only drc`` on it, with its own output folder.
 
-The result of this run is given below once it has ended.
+The top's configuration without that setting runs the kit's main decks
+(front end, back end, wells) and six decks of extra rules. On the release
+layout (run tb-12), after about an hour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+   * - Front end, 41 rules
+     - 0
+   * - Wells, 9 rules
+     - 0
+   * - Back end, 540 rules
+     - 8 (M2.a 4, M2.b 4), inside the partitions, see below
+   * - Extra rules, decks 1, 2, 3 and 5 (91 rules)
+     - 0
+   * - Extra rules, decks 0 and 4
+     - still running when this was written (over an hour each, one core)
+
+The eight back-end markers are the ones that the top's release run lists
+too, and which the sign-off does not count there, since it checks the
+partitions as black boxes passed by their own run. They lie at one spot of
+each partition copy, at partition coordinates (80.74, 887.19) to (80.75,
+887.32): a 5 nm by 130 nm Metal2 patch that the router put on
+``part_id[0]`` to fill the step between the Metal2 of a Via2 and of a Via1
+beside the input diode. Merged with the vias' metal, the patch leaves an
+outline with no width or space below the rules (the union, checked with
+KLayout's own width check at 0.2 um, has no marker), and the partition's own
+whole run, with the extra rules, reports none. The markers name the patch's
+own short edges, which no longer exist once the shapes are merged. We left
+the patch as the router made it.
