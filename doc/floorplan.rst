@@ -226,7 +226,9 @@ the partition's only upper east-west signal layer for routing, and over the
 memories the 2 um straps at 25 um take about a tenth of it, where the global
 route shows no east-west overflow. The memory straps run over the macros, where the memories
 block Metal1 to Metal4 anyway. VDDARRAY! joins VDD by global connection. The
-IR-drop share inside the partition is 1.2%, and it has not been analysed yet.
+IR-drop share inside the partition is 1.2%. The release run reads 0.363%
+on the worse rail (VSS), fed at the partition's TopMetal1 pins (Static IR
+drop record).
 
 Routing reserves
 ----------------
@@ -475,7 +477,9 @@ which leaves the gaps between the bank's columns their vertical tracks. A
 macro grid joins them to the partitions'
 TopMetal1 pins by vias alone, and the bank macros get Metal5 straps across
 their Metal4 pins as in the partition. The IR-drop share at the top is 1.8%,
-to the partitions' pins, and it has not been analysed yet.
+to the partitions' pins. Fed only at the east and west ends of the straps,
+the release run reads 1.213% on the worse rail (VSS), so the two levels add
+up to 1.58% of the 3% (Static IR drop record).
 
 Clock tree
 ----------
