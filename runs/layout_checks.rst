@@ -32,22 +32,23 @@ so nothing was changed in ``flow/scripts/top_block_diodes.tcl``.
 
 To see that the deck finds such a fault, ``make antenna-strict-selftest``
 takes the partitions' input diodes out of a copy of the GDS and runs it
-again. A first run of the same commands by hand, on the tb-11 GDS with its
-1,554 diodes taken out, took 22 minutes and reported 689 markers, on the
-upper metals of the nets that had lost their diode:
+again. On the release layout it took 1,551 diodes out and reported 208
+markers, on the upper metals of the nets that had lost their diode, in
+25 minutes:
 
 .. code-block:: text
 
-   Ant.b_Metal3: 124
-   Ant.b_Metal4: 136
-   Ant.b_Metal5: 143
-   Ant.b_TopMetal1: 143
-   Ant.b_TopMetal2: 143
-   build/antenna/antenna_bad.lyrdb: 689 markers over 31 rules
+   build/antenna/no_diodes.gds: 1551 instances of sg13g2_antennanp taken out
+   antenna deck: 1489.22 s, 3621936 kB
+   Ant.b_Metal3: 32
+   Ant.b_Metal4: 40
+   Ant.b_Metal5: 44
+   Ant.b_TopMetal1: 46
+   Ant.b_TopMetal2: 46
+   build/antenna/no_diodes.lyrdb: 208 markers over 31 rules
 
-The deck on the tb-11 GDS itself found no marker either. The make target's
-own run on the release layout (1,551 diodes taken out) had not ended when
-this was written.
+The same commands, run by hand on the tb-11 GDS before the correlated build,
+found no marker there, and 689 with its 1,554 diodes taken out.
 
 DRC with the kit's extra rules
 ==============================
