@@ -60,8 +60,9 @@ under ``build/drc_extra/`` without that setting and runs ``signoff run ...
 --only drc`` on it, with its own output folder.
 
 The top's configuration without that setting runs the kit's main decks
-(front end, back end, wells) and six decks of extra rules. On the release
-layout (run tb-12), after about an hour:
+(front end, back end, wells) and six decks of extra rules. The run on the
+release layout (run tb-12) started at 04:34 and was still running at 07:20,
+when this was written, so it gave no verdict. The decks that had ended:
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,9 @@ layout (run tb-12), after about an hour:
      - 8 (M2.a 4, M2.b 4), inside the partitions, see below
    * - Extra rules, decks 1, 2, 3 and 5 (91 rules)
      - 0
-   * - Extra rules, decks 0 and 4
-     - still running when this was written (over an hour each, one core)
+   * - Extra rules, deck 0 (181 rules of wells, active and their fill) and
+       deck 4 (the latch-up rules LU.c and LU.c1)
+     - not ended after 2 hours 40 minutes each, on one core each
 
 The eight back-end markers are the ones that the top's release run lists
 too, and which the sign-off does not count there, since it checks the
@@ -91,3 +93,10 @@ KLayout's own width check at 0.2 um, has no marker), and the partition's own
 whole run, with the extra rules, reports none. The markers name the patch's
 own short edges, which no longer exist once the shapes are merged. We left
 the patch as the router made it.
+
+So the extra rules are checked on the top's own wiring only as far as decks
+1, 2, 3 and 5 go. The partition's whole runs, release included, run all six
+extra decks on its layout and pass. An earlier run on the tb-11 layout was
+stopped after 77 minutes with the same two decks unfinished. A run of these
+two decks needs more than the three hours that a session gives it here, and
+stays open.
