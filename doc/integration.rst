@@ -380,9 +380,11 @@ levels on the layouts of runs be-23 and tb-12.
      - DRC with the kit's deck and LVS, in the top's whole sign-off run.
        The withdrawn-shape check.
      - The kit's extra DRC rules, which the top's sign-off run leaves out at
-       this size. ``make drc-extra`` runs them by hand, and ``make
-       antenna-strict`` runs a stricter antenna deck, which found no marker
-       (:doc:`../runs/layout_checks`). No DRC in the chip's context.
+       this size. ``make drc-extra`` runs them by hand: four of the six
+       extra decks found no marker, and the wells and latch-up decks had not
+       ended after 2 h 40 min. ``make antenna-strict`` runs a stricter
+       antenna deck, which found no marker (:doc:`../runs/layout_checks`).
+       No DRC in the chip's context.
    * - Top DEF
      - The sign-off's placement, macros, grid, routing, antenna, power and
        ir checks. The pin and macro tables, the cell counts, and the
