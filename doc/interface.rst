@@ -207,8 +207,9 @@ served.
      - ID
      - RO
      - hclk
-     - 0x5445_01nn
-     - bits 31 to 16 0x5445, bits 15 to 8 version 1, bits 7 to 0 TAPS
+     - 0x5445_02nn
+     - bits 31 to 16 0x5445, bits 15 to 8 version (2 in release 1.1, 1 in
+       release 1.0), bits 7 to 0 TAPS
    * - 0x0004
      - CTRL
      - RW
@@ -257,6 +258,13 @@ served.
      - bits 4 to 0 BIN, bit 8 LOAD, bit 9 STORE; a write with exactly one of
        LOAD and STORE starts that operation on BIN, any other write only
        stores the value; reads return the last value written
+   * - 0x0020
+     - ADAPT_MASK (release 1.1)
+     - RW
+     - smp
+     - 0
+     - bits 7 to 0: bit p set holds the taps of phase p; other bits read 0.
+       Release 1.0 answers this address with ERROR
    * - 0x0040 + 4p
      - MSE[p], p = 0 to 7
      - RO
@@ -359,6 +367,19 @@ When requests meet
      - lock is dropped, CFG_RELOCK set, LOCK_LOSS counts, relock needed
    * - CTRL write while hits are in flight
      - each hit uses the CTRL value of the cycle after its capture
+   * - ADAPT_MASK write while hits are in flight (release 1.1)
+     - each hit uses the mask of the cycle after its capture: hits captured
+       in cycle T-1 or later follow the new mask, earlier ones finish with
+       the old one, the last of them writing its taps at edge T+6
+   * - ADAPT_MASK against CTRL.ADAPT_EN (release 1.1)
+     - a phase steps only with ADAPT_EN = 1 and its bit 0; neither register
+       changes the other
+   * - ADAPT_MASK write during a hold, load or store (release 1.1)
+     - served at once; a load writes held phases' taps like any other, and
+       the error monitor is not cleared
+   * - ADAPT_MASK write made after an AHB reset against a running
+       coefficient read (release 1.1)
+     - waits until the read ends, as every request after an AHB reset does
    * - Port A and port B of the history on one address in one cycle
      - cannot meet while REF_LATENCY is in its range, which the register
        enforces
@@ -391,7 +412,9 @@ Resets during a transfer
        the old one
    * - ``rst_smp_n`` alone
      - new transfer while in reset
-     - ERROR, until the AHB side sees the sample domain out of reset
+     - ERROR, until the AHB side sees the sample domain out of reset; an
+       ADAPT_MASK write is not made, and the mask reads 0 after the reset
+       (release 1.1)
    * - ``hresetn`` alone
      - request taken by the sample side (cycle T passed)
      - the access finishes on the sample side; the AHB side is idle after
@@ -399,6 +422,9 @@ Resets during a transfer
    * - ``hresetn`` alone
      - request not yet taken (waiting behind the sequencer, or before T)
      - dropped if the sample side sees the request fall first
+   * - ``hresetn`` alone
+     - ADAPT_MASK (release 1.1)
+     - keeps its value, as every sample-domain register does
    * - ``hresetn`` alone
      - first transfer after release
      - taken in the first cycle; its data phase waits for the old

@@ -225,6 +225,75 @@ are still issued, and their errors still reach the error monitor. A hit uses
 the ADAPT_EN and MU_SHIFT values of CTRL that are in force in the cycle after
 it is captured, which the partition samples together with the hit.
 
+Held phases
+-----------
+
+Release 1.1 adds ADAPT_MASK, so that firmware can hold the taps of chosen
+phases while the others go on adapting. Bit p holds phase p. A held phase's
+hits are still issued, its partition still forms the error and returns it to
+the error monitor, so MSE[p] keeps updating, but its taps are not stepped.
+
+The top gives each partition its own ``cfg_adapt_en`` net and drives it in
+the cycle of each hit with CTRL.ADAPT_EN and not the mask bit of the hit's
+phase. Partition q owns phases 2q and 2q+1, so its net selects bit 2q or
+2q+1 with the hit's phase bit. The partition samples that net together with
+the hit, as it sampled ADAPT_EN in release 1.0, so the partition is
+unchanged. Outside a hit cycle the net carries no meaning.
+
+Each new net starts in the hub at a two-way select by the scheduler's phase
+register between two enables (ADAPT_EN and not mask bit 2q, ADAPT_EN and not
+mask bit 2q+1), which are formed from registers ahead of the select. So the
+net has one gate more than the phase itself, which leaves a register and
+crosses the same distance to the partition. The select costs about 0.3 ns
+(est., slow corner) of the partition's 3.5 ns input budget (see the partition
+port budgets below). From the hub's far side to partition 0 the wire is about
+2.9 mm, about 2.1 ns by the budget's own figure, so the path uses about
+3.4 ns of the 3.5 ns only if the select sits at the far side of the hub and
+the launch comes 0.4 ns late. The ECO places the select near its partition's
+side and its timing run reports the four paths. The mask registers, ADAPT_EN
+and the phase register are all launch registers under the partition's
+clock bound.
+
+The rules follow from that one sampling point:
+
+* A hit captured in cycle c uses the mask in force in cycle c+1, exactly as it
+  uses ADAPT_EN. A write to ADAPT_MASK takes effect in cycle T (the interface
+  description defines T), so hits captured in cycle T-1 or later follow the
+  new mask, and hits captured earlier finish with the old one. Their last
+  accumulator write is at edge T+6, and a coefficient read, which waits eight
+  cycles after its hold begins, always sees every such update.
+* A phase steps only while ADAPT_EN is 1 and its mask bit is 0. ADAPT_EN = 0
+  holds every phase whatever the mask, and a CTRL write leaves the mask as
+  it is.
+* CTRL.HOLD, a load, a store and a coefficient read skip hits as before, so
+  the mask has nothing to act on while they are in force. A load writes the
+  accumulators of held phases like any other, so a held phase takes the
+  loaded taps and keeps them. Stores and coefficient reads return the held
+  taps as they stand.
+* A write to ADAPT_MASK is a register write: it is taken at once, also while
+  a load or store runs (their PROF_CMD write has been acknowledged), and it
+  does not clear the error monitor's running sums (only a CTRL write does).
+  A coefficient read holds the bus until its value returns, so no register
+  access meets one, except a request made after an AHB reset, which waits
+  until the read ends (see AHB reset). Bits 31 to 8 of a write are ignored,
+  and a byte or halfword transfer ends with ERROR like any other.
+* A held phase keeps its taps, which can be seen only through COEF reads and
+  through ``out_data``. When a phase is released by a write taken in cycle
+  T, its first step comes from a hit captured in cycle T-1 or later, and
+  ``out_data`` shows it from cycle T+12 at the earliest.
+* The sample-domain reset clears ADAPT_MASK to 0, together with the taps,
+  which return to the identity filter, so every phase adapts again once
+  ADAPT_EN is set. A write taken just before the reset pin falls may end with
+  OKAY or ERROR, and the mask reads 0 after the reset either way. A write
+  while the sample domain is in reset ends with ERROR and changes nothing.
+  The AHB reset leaves ADAPT_MASK as it is.
+
+With ADAPT_MASK at 0 the block behaves in ``func`` as release 1.0 did, at
+every output and partition pin in every cycle, except that ID reads version
+2 and the address 0x0020 is now served instead of answered with ERROR. In
+``shift`` it does not: the eight mask registers are scan flops in the
+top's chains, which are eight flops longer than in release 1.0 (see Scan).
+
 A partition takes at most one update a cycle, and its two phases never update
 in the same cycle. The next update of a phase comes nine cycles after the
 previous one, so the read-modify-write of the accumulators needs no bypass.
