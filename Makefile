@@ -525,3 +525,4 @@ flat-clocks-selftest:
 	$(call flat_session,func,slow,$(FLAT_CLOCKS_SELFTEST)/late,$(FLAT_CLOCKS_SELFTEST)/late_partition.v)
 	grep -q '^over the bound: u_part2: .* captures .* before the mean' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
 	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
+-include flow/eco.mk

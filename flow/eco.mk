@@ -1,0 +1,102 @@
+# Release 1.1: the held-phases ECO on the routed top of release 1.0
+#
+# The frozen sources stay as they are. Make copies them under build/eco/src,
+# applies the patches in eco/ there, and synthesizes the patched top with the
+# same script and settings as release 1.0.
+
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_FROZEN = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh)
+
+# Patched copy
+$(ECO_SRC)/inputs.key: FORCE
+	$(call content_key,$@,$(ECO_PATCHES) $(ECO_FROZEN),$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.key
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+$(ECO_TOP_RTL): $(ECO_SRC)/applied ;
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+# Patched synthesis, with the rules of release 1.0 in a folder of its own
+ECO_SYNTH = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH)/tieq_top/synth.v
+SYNTH_FROZEN := $(SYNTH)
+SYNTH := $(ECO_SYNTH)
+$(eval $(call synth_level,tieq_top,$(ECO_TOP_RTL),$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP),$(TOP_CONSTRAINTS),tieq_part))
+SYNTH := $(SYNTH_FROZEN)
+$(ECO_SYNTH)/tieq_top/inputs.key: $(ECO_SRC)/applied
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# Netlist changes, from the two synthesized netlists, and the routed netlist
+# of release 1.0 with those changes made, which the ECO stage takes on
+ECO_DIFF = $(ECO)/diff
+ECO_CHANGES = $(ECO_DIFF)/changes.tcl
+ECO_TARGET = $(ECO_DIFF)/target.v
+
+$(ECO_DIFF)/inputs.key: FORCE $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BACKEND)/final.done
+	$(call content_key,$@,scripts/eco_diff.py $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_VIEWS)/final.v $(TOP_VIEWS)/final.def,)
+
+$(ECO_CHANGES): $(ECO_DIFF)/inputs.key
+	$(PYTHON) scripts/eco_diff.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	  --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP) --partition rtl/tieq_part.sv \
+	  --def $(TOP_VIEWS)/final.def --output $@ --report $(ECO_DIFF)/changes.rpt
+	$(PYTHON) scripts/eco_diff.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	  --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP) --partition rtl/tieq_part.sv \
+	  --def $(TOP_VIEWS)/final.def --changes $@ --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET)
+
+# The frozen start: release 1.0's routed layout, in a folder of its own
+ECO_START = $(ECO)/start
+$(ECO_START)/tieq_top.def: $(TOP_BACKEND)/final.done
+	mkdir -p $(@D)
+	cp $(TOP_VIEWS)/final.def $@
+
+# The ECO stage on the routed database
+ECO_BACKEND = $(ECO)/backend
+ECO_RESULTS = $(ECO_BACKEND)/results/ihp-sg13g2/tieq_top/base
+ECO_VIEWS = $(ECO_BACKEND)/views
+ECO_CLOCK_REACH = 60
+ECO_ROUTE_ARGS = -or_seed 1 -verbose 1
+
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tieq_top/backend.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_BACKEND) \
+  FLOW_NETLIST=$(CURDIR)/$(ECO_TARGET) FLOW_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
+  TOP_BUDGET_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \
+  RCX_RULES=$(RC_RULES) YOSYS_EXE=/bin/false
+
+$(ECO_BACKEND)/eco.key: FORCE $(ECO_CHANGES)
+	$(call content_key,$@,flow/scripts/eco_top.tcl flow/scripts/scan_util.tcl flow/tieq_top/backend.mk $(FLOW_COMMON) $(ECO_TARGET) $(TOP_BACKEND_RESULTS)/6_final.odb,$(ECO_CLOCK_REACH) $(ECO_ROUTE_ARGS))
+
+$(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
+	mkdir -p $(ECO_RESULTS) $(ECO_BACKEND)/reports
+	rm -f $(ECO_RESULTS)/6_*
+	ECO_START_ODB=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.sdc \
+	ECO_NETLIST=$(CURDIR)/$(ECO_TARGET) ECO_REPORT=$(CURDIR)/$(ECO_BACKEND)/reports/eco.rpt \
+	ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BACKEND)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_BACKEND)/eco.log; exit 1; }
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_orfs) do-6_final.sdc do-6_report
+	$(eco_orfs) do-gds
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/
+	cd $(ECO_VIEWS) && for file in 6_final.*; do mv $$file final.$${file#6_final.}; done
+	$(call extract_corners,$(ECO_RESULTS)/6_final.odb,$(ECO_VIEWS))
+	touch $@
+
+.PHONY: eco-diff eco-top
+eco-diff: $(ECO_CHANGES)
+eco-top: $(ECO_BACKEND)/eco.done $(ECO_START)/tieq_top.def
