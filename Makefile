@@ -526,3 +526,4 @@ flat-clocks-selftest:
 	grep -q '^over the bound: u_part2: .* captures .* before the mean' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
 	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
 -include flow/eco.mk
+-include flow/views11.mk
