@@ -48,13 +48,16 @@ ECO_TARGET = $(ECO_DIFF)/target.v
 $(ECO_DIFF)/inputs.key: FORCE $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BACKEND)/final.done
 	$(call content_key,$@,scripts/eco_diff.py $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_VIEWS)/final.v $(TOP_VIEWS)/final.def,)
 
+ECO_DIFF_ARGS = $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP),--lib $(lib)) \
+  --partition-lef $(PART_VIEWS)/tieq_part.lef
+
 $(ECO_CHANGES): $(ECO_DIFF)/inputs.key
-	$(PYTHON) scripts/eco_diff.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
-	  --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP) --partition rtl/tieq_part.sv \
-	  --def $(TOP_VIEWS)/final.def --output $@ --report $(ECO_DIFF)/changes.rpt
-	$(PYTHON) scripts/eco_diff.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
-	  --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP) --partition rtl/tieq_part.sv \
-	  --def $(TOP_VIEWS)/final.def --changes $@ --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	  --def $(TOP_VIEWS)/final.def --output $@ --report $(ECO_DIFF)/changes.rpt > $(ECO_DIFF)/diff.log 2>&1 \
+	  || { tail -5 $(ECO_DIFF)/diff.log; exit 1; }
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --changes $@ \
+	  --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET)
 
 # The frozen start: release 1.0's routed layout, in a folder of its own
 ECO_START = $(ECO)/start
@@ -80,7 +83,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(ECO_BACKEND)/eco.key: FORCE $(ECO_CHANGES)
 	$(call content_key,$@,flow/scripts/eco_top.tcl flow/scripts/scan_util.tcl flow/tieq_top/backend.mk $(FLOW_COMMON) $(ECO_TARGET) $(TOP_BACKEND_RESULTS)/6_final.odb,$(ECO_CLOCK_REACH) $(ECO_ROUTE_ARGS))
 
-$(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
+$(ECO_BACKEND)/route.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
 	mkdir -p $(ECO_RESULTS) $(ECO_BACKEND)/reports
 	rm -f $(ECO_RESULTS)/6_*
 	ECO_START_ODB=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.sdc \
@@ -89,11 +92,17 @@ $(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
 	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BACKEND)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_BACKEND)/eco.log; exit 1; }
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(eco_orfs) do-6_final.sdc do-6_report
+	touch $@
+
+# Final report, GDS and each corner's parasitics, as for release 1.0
+$(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/route.done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(eco_orfs) do-6_report
 	$(eco_orfs) do-gds
 	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/
-	cd $(ECO_VIEWS) && for file in 6_final.*; do mv $$file final.$${file#6_final.}; done
+	cp $(ECO_RESULTS)/6_final.def $(ECO_VIEWS)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/final.v
 	$(call extract_corners,$(ECO_RESULTS)/6_final.odb,$(ECO_VIEWS))
 	touch $@
 
