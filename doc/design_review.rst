@@ -130,3 +130,97 @@ testbench run or flow run that covers it. Bench runs are named by their
      - high
      - Every load restarts the read side's arming delay.
      - bench ``loads`` (two loads within REF_LATENCY)
+
+Release 1.1: held phases
+========================
+
+The ADAPT_MASK change (see the specification, Held phases) was reviewed as an
+architecture change before its patch was written, by working cases through
+the requirements, the specification and the change. Cases C1 to C8 come from
+that review, C9 to C11 from the review of the ECO plan. Runs marked "open"
+had not been made when this table was last written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - C1
+     - A mask write against hits in flight: hits captured in cycle T-1 or
+       later must follow the new mask, and the last old-mask update lands at
+       edge T+6.
+     - none (holds)
+     - The partition samples the per-partition enable with the hit, as it
+       sampled ADAPT_EN.
+     - bench ``adapt_mask`` (hits at T-2 step, hits at T-1 do not)
+   * - C2
+     - The specification said a mask write is taken at once while a
+       coefficient read runs, but a request made after an AHB reset waits
+       until the read ends.
+     - low
+     - Specification and interface rows corrected.
+     - bench ``adapt_mask``, open
+   * - C3
+     - A write taken just before rst_smp_n falls may end with OKAY, not
+       ERROR, and the mask then reads 0.
+     - low
+     - Specification states both outcomes and the mask value.
+     - bench ``adapt_mask`` (reset alone, access in the first cycle after)
+   * - C4
+     - Two gates (select and AND) after the phase register, placed at the
+       hub's far side, use about 3.4 ns of the 3.5 ns input budget to
+       partition 0, not the 0.3 ns first estimated.
+     - medium
+     - The enables are formed from registers ahead of the select, so the
+       phase register sees one gate; the ECO reports the four paths.
+     - ECO stage timing report, sign-off port budgets of ``tieq_top_eco``,
+       open
+   * - C5
+     - "Mask at 0 behaves as release 1.0" is false in ``shift``: the eight
+       new flops lengthen the top's chains.
+     - medium
+     - Claim limited to ``func``; the new flops are stitched into the
+       nearest chain of their clock.
+     - constrained equivalence proof and scan shift of the ECO'd top, open
+   * - C6
+     - A decode keyed on ``hold_addr[2:0]`` aliases 0x0020 with ID/CTRL, and a
+       wider AHB decode would serve 0x0024 to 0x003C as aliases of CTRL.
+     - medium (trap)
+     - Word 8 is decoded on all twelve address bits on both sides.
+     - bench ``adapt_mask`` (0x0024 to 0x003C still ERROR)
+   * - C7
+     - The old ``adapt_en`` repeaters would be left driving nothing.
+     - low
+     - The ECO removes cells that no longer serve and lists them.
+     - frozen check of ``tieq_top_eco``, open
+   * - C8
+     - The mask's write and read-back cross no new boundary: the eight flops
+       load held write data under the qualified request, as CTRL does.
+     - none (holds)
+     - No new crossing.
+     - crossings check of ``tieq_top_eco``, open
+   * - C9
+     - The ``[frozen]`` table as first planned failed on removed start cells
+       and on a fill exception that matches nothing.
+     - medium
+     - The ``except`` list is written by the ECO stage from what it removed
+       or rewired; fill is not listed.
+     - frozen check of ``tieq_top_eco``, open
+   * - C10
+     - Release 1.0 answers 0x0020 with ERROR, so "equal but on the ID read"
+       is false.
+     - medium
+     - The equivalence proof excludes transfers to ID and 0x0020 and holds
+       the mask at 0.
+     - constrained equivalence proof, open
+   * - C11
+     - The top's clock leaves hold 8 sinks, the kit's fanout limit, so a new
+       register on the nearest leaf breaks the electrical check.
+     - medium
+     - A new flop goes on a leaf with fanout to spare within a stated reach,
+       or on a new leaf buffer from a parent with room.
+     - ECO clock-net report, electrical and clocks checks of
+       ``tieq_top_eco``, open
