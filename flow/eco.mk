@@ -57,7 +57,25 @@ $(ECO_CHANGES): $(ECO_DIFF)/inputs.key
 	  --def $(TOP_VIEWS)/final.def --output $@ --report $(ECO_DIFF)/changes.rpt > $(ECO_DIFF)/diff.log 2>&1 \
 	  || { tail -5 $(ECO_DIFF)/diff.log; exit 1; }
 	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --changes $@ \
+	  --apply-to $(TOP_NETLIST) --write $(ECO_DIFF)/patched_synth.v --against $(ECO_NETLIST)
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --changes $@ \
 	  --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET)
+
+# A change file with one multiplexer's data inputs swapped must be refused,
+# and an unknown cell must stop the derivation
+ECO_DIFF_SELFTEST = $(ECO_DIFF)/selftest
+.PHONY: eco-diff-selftest
+eco-diff-selftest: $(ECO_CHANGES)
+	rm -rf $(ECO_DIFF_SELFTEST) && mkdir -p $(ECO_DIFF_SELFTEST)
+	sed '0,/sg13g2_mux2_1/{/sg13g2_mux2_1/{s/{A0 /{A9 /;s/ A1 / A0 /;s/{A9 /{A1 /}}' $(ECO_CHANGES) > $(ECO_DIFF_SELFTEST)/swapped.tcl
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --apply-to $(TOP_NETLIST) --changes $(ECO_DIFF_SELFTEST)/swapped.tcl \
+	  --write $(ECO_DIFF_SELFTEST)/swapped.v --against $(ECO_NETLIST) > $(ECO_DIFF_SELFTEST)/swapped.log 2>&1; test $$? -eq 1
+	grep 'differs from the new one' $(ECO_DIFF_SELFTEST)/swapped.log
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nand9_1 /' $(TOP_NETLIST) > $(ECO_DIFF_SELFTEST)/unknown.v
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --old $(ECO_DIFF_SELFTEST)/unknown.v --new $(ECO_NETLIST) \
+	  --def $(TOP_VIEWS)/final.def --output $(ECO_DIFF_SELFTEST)/unknown.tcl \
+	  --report $(ECO_DIFF_SELFTEST)/unknown.txt > $(ECO_DIFF_SELFTEST)/unknown.log 2>&1; test $$? -eq 1
+	grep 'unknown cell type' $(ECO_DIFF_SELFTEST)/unknown.log
 
 # The frozen start: release 1.0's routed layout, in a folder of its own
 ECO_START = $(ECO)/start
@@ -89,6 +107,7 @@ $(ECO_BACKEND)/route.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
 	ECO_START_ODB=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.sdc \
 	ECO_NETLIST=$(CURDIR)/$(ECO_TARGET) ECO_REPORT=$(CURDIR)/$(ECO_BACKEND)/reports/eco.rpt \
 	ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	ECO_FROZEN=$(CURDIR)/$(ECO_BACKEND)/reports/frozen.toml ECO_FROZEN_START=$(ECO_START)/tieq_top.def \
 	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BACKEND)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_BACKEND)/eco.log; exit 1; }
 	test -s $(ECO_RESULTS)/6_1_fill.odb
@@ -109,3 +128,9 @@ $(ECO_BACKEND)/eco.done: $(ECO_BACKEND)/route.done
 .PHONY: eco-diff eco-top
 eco-diff: $(ECO_CHANGES)
 eco-top: $(ECO_BACKEND)/eco.done $(ECO_START)/tieq_top.def
+
+# The frozen table that the ECO stage wrote must be the one committed
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BACKEND)/route.done
+	@cmp $(ECO_BACKEND)/reports/frozen.toml signoff/tieq_top_eco.frozen.toml \
+	  || { echo "signoff/tieq_top_eco.frozen.toml differs from the ECO stage's; copy $(ECO_BACKEND)/reports/frozen.toml"; exit 1; }

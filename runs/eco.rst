@@ -1,0 +1,97 @@
+=================================
+Release 1.1 ECO: first stage runs
+=================================
+
+Release 1.1 adds ADAPT_MASK (see the specification, Held phases) as a
+functional ECO on the routed top of release 1.0. ``make eco-top`` applies the
+patches in ``eco/`` to a copy of the sources, synthesizes the patched top with
+release 1.0's script and settings, derives the netlist changes from the two
+synthesized netlists (``scripts/eco_diff.py``), makes them in a copy of release
+1.0's routed netlist, and runs ``flow/scripts/eco_top.tcl`` on release 1.0's
+routed database. These records are of the stage as it first ran, on a build of
+release 1.0 made from commit 31ac92a in an empty build folder. The sign-off of
+``tieq_top_eco`` was run only in part (``--only``), and the bench, coverage,
+mutants, gate-level simulation, DRC, LVS and IR checks of it were not run.
+
+Netlist changes
+===============
+
+Of 5,933 endpoints (register inputs, partition and memory pins, outputs) in
+both syntheses, 4,670 have the same structure, 1,246 were restructured by
+synthesis with the same function (each proved by a SAT query), and 17
+changed: the AHB slave's ``error_first``, ``hresp``, ``waiting``,
+``hrdata[8]`` and ``hrdata[9]``, ``u_ctrl.rdata[7:0]``, and the four
+partitions' ``cfg_adapt_en``. The change adds eight registers and 53 logic
+cells, reuses 27 nets of the routed layout, and leaves four old cells dead.
+The old synthesized netlist with the changes made was proved equal to the new
+synthesis by the equivalence checker, with registers free and with registers
+paired (``make eco-diff``); a change file with one multiplexer's inputs
+swapped fails that check, and an unknown cell stops the derivation
+(``make eco-diff-selftest``).
+
+Stage runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it showed
+     - Fix
+   * - eco-1
+     - The chain trace stopped at the first inverter pair, so it found none
+       of the top's chains, and clock leaves behind the bank's clock gate
+       were taken for the new registers. Stopped in detailed routing.
+     - The trace follows buffers, inverters and delay cells; a leaf behind a
+       clock gate is never taken.
+   * - eco-2
+     - Chains 557, 562, 556 and 99 flops; 4 diodes at the re-driven partition
+       pins; setup +0.16 ns, hold +0.10 ns after repair on the extracted
+       routes. The sign-off's frozen check failed on the four removed cells
+       and nine new clock-tree cells, and its electrical check on eight
+       ``haddr`` ports that met new logic without their port buffer. Fill
+       cells placed anew were counted as resized.
+     - The stage writes the frozen table with those 13 names; new loads of an
+       input port move behind its buffer; fill is not counted.
+   * - eco-3
+     - Same layout as eco-2 with the port loads behind their buffers. The
+       clocks check failed on the new leaf: 397 ps of slew at the typical
+       corner (limit 150 ps) on seven mask registers that the netlist step
+       had put beside their loads, up to 1.1 mm apart, with the leaf buffer
+       268 um from their middle.
+     - New registers go to the middle of their own module's registers
+       before the clock and scan steps.
+
+Figures of eco-2 and eco-3, from ``build/eco/backend/reports/eco.rpt`` and
+``eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added (the change, scan and clock cells, diodes, repair)
+     - 482, of which 61 from the change, 1 clock buffer, 4 diodes, 81 hold
+       buffers and the rest repair buffers on the long wires of the far-placed
+       registers
+   * - Cells removed, moved
+     - 4 (``_06366_``, ``_06367_``, ``_06369_``, ``rebuffer6456``), 0
+   * - Global route overflow
+     - 0 in the incremental session before the edit, 14 on 14 edges after it
+       (release 1.0's own last global route reported 37); the ECO adds
+       overflow, which is open
+   * - Detailed route
+     - 0 violations
+   * - Sign-off (``--only frozen,slack,clocks,electrical,routing,antenna``,
+       eco-2)
+     - slack PASS (setup +0.552 ns, hold +0.110 ns), routing PASS, antenna
+       PASS; frozen, clocks and electrical failed as above
+   * - Sign-off (``--only equiv,crossings``, eco-2)
+     - crossings PASS; equiv FAIL: the next state of
+       ``u_ahb_slave.hrdata[9]`` differs from the patched synthesis
+
+The ``hrdata[9]`` miss is not yet explained. The netlist that the stage took
+on has the intended cone (an AND-OR with the new ID bit), and the database
+after the netlist step kept the old cell ``_06368_`` and rewired it, with a
+new inverter on the register's own output. Which of the two steps is at
+fault was not found before this record was written.
