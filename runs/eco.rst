@@ -61,6 +61,34 @@ Stage runs
        268 um from their middle.
      - New registers go to the middle of their own module's registers
        before the clock and scan steps.
+   * - eco-4
+     - All eight mask registers on one new leaf buffer, placed among
+       ``u_ctrl``'s registers. Sign-off (``--only
+       frozen,slack,clocks,electrical,goals``): frozen PASS with the stage's
+       13 exceptions (cells added 144, removed 11, resized 0, moved 0, nets
+       rerouted 798), clocks PASS, electrical PASS; slack FAIL, setup
+       -0.465 ns on 19 endpoints: the bounded crossing from the held AHB
+       registers into ``u_ctrl.rdata`` and the mask registers (the new
+       decode of word 8 lies on it), and ``u_part0/cfg_adapt_en`` at
+       -0.29 ns in the stage's own timing, 2.9 mm from the hub as the
+       review expected. Global route overflow 3 on 3 edges after the edit.
+     - The repair on the routes gets its further rounds (eco-5).
+   * - eco-5
+     - The same figures as eco-4 to the cell (152 cells added by the
+       stage's count, setup -0.84 ns and TNS -4.55 ns in its own timing
+       after repair), so the further rounds changed nothing. The misses run
+       through start cells, which the stage holds fixed during the repair.
+     - Start cells are released for the repair and the report counts any
+       that moved (eco-6).
+   * - eco-6
+     - Setup met (+0.51 ns, hold +0.10 ns, TNS 0 in the stage's timing),
+       but the repair sized 469 start cells and moved 1,181 to make room,
+       with 936 cells added, which the frozen placement forbids. Rejected:
+       the committed stage holds start cells through the repair, as in
+       eco-5.
+     - Open: the misses need a fix that keeps start cells in place (sizing
+       only where the row has room, or new buffers alone on the crossing and
+       the partition-0 enable), judged at the stage's own timing first.
 
 Figures of eco-2 and eco-3, from ``build/eco/backend/reports/eco.rpt`` and
 ``eco.log``:
