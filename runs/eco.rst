@@ -118,8 +118,14 @@ Figures of eco-2 and eco-3, from ``build/eco/backend/reports/eco.rpt`` and
      - crossings PASS; equiv FAIL: the next state of
        ``u_ahb_slave.hrdata[9]`` differs from the patched synthesis
 
-The ``hrdata[9]`` miss is not yet explained. The netlist that the stage took
-on has the intended cone (an AND-OR with the new ID bit), and the database
-after the netlist step kept the old cell ``_06368_`` and rewired it, with a
-new inverter on the register's own output. Which of the two steps is at
-fault was not found before this record was written.
+The ``hrdata[9]`` miss comes from the change file, not from the stage. The
+change reuses the routed net ``_01228_`` as the synthesized netlist's
+``_01228_``, which is ``u_ctrl.rdata[9]`` inverted. In the routed netlist
+the same cell ``_06818_`` still drives that net, but repair has put an
+inverter (``rebuffer2170``) in front of it, so the routed ``_01228_``
+carries ``rdata[9]`` itself, and the new ``hrdata[9]`` cone loads the
+inverse of the read data. The derivation checks that a reused net keeps its
+driver, and not the function of the driver's inputs in the routed netlist.
+The fix is to judge every reused net by its function in the routed netlist
+(or to prove the changed routed netlist against the patched synthesis before
+the stage takes it on); it is open.
