@@ -176,8 +176,8 @@ had not been made when this table was last written.
      - medium
      - The enables are formed from registers ahead of the select, so the
        phase register sees one gate; the ECO reports the four paths.
-     - ECO stage timing report, sign-off port budgets of ``tieq_top_eco``,
-       open
+     - ECO run eco-4: ``u_part0/cfg_adapt_en`` misses by 0.29 ns in the
+       stage's timing, the other three meet; open
    * - C5
      - "Mask at 0 behaves as release 1.0" is false in ``shift``: the eight
        new flops lengthen the top's chains.
@@ -195,20 +195,22 @@ had not been made when this table was last written.
      - The old ``adapt_en`` repeaters would be left driving nothing.
      - low
      - The ECO removes cells that no longer serve and lists them.
-     - frozen check of ``tieq_top_eco``, open
+     - frozen check of ``tieq_top_eco`` on run eco-4 (passed, four removed
+       cells listed)
    * - C8
      - The mask's write and read-back cross no new boundary: the eight flops
        load held write data under the qualified request, as CTRL does.
      - none (holds)
      - No new crossing.
-     - crossings check of ``tieq_top_eco``, open
+     - crossings check of ``tieq_top_eco`` on run eco-2 (passed)
    * - C9
      - The ``[frozen]`` table as first planned failed on removed start cells
        and on a fill exception that matches nothing.
      - medium
      - The ``except`` list is written by the ECO stage from what it removed
        or rewired; fill is not listed.
-     - frozen check of ``tieq_top_eco``, open
+     - frozen check of ``tieq_top_eco`` on run eco-4 (passed with the
+       stage's 13 exceptions, no start cell moved)
    * - C10
      - Release 1.0 answers 0x0020 with ERROR, so "equal but on the ID read"
        is false.
@@ -222,5 +224,6 @@ had not been made when this table was last written.
      - medium
      - A new flop goes on a leaf with fanout to spare within a stated reach,
        or on a new leaf buffer from a parent with room.
-     - ECO clock-net report, electrical and clocks checks of
-       ``tieq_top_eco``, open
+     - ECO clock-net report; electrical and clocks checks of
+       ``tieq_top_eco`` on run eco-4 (passed, all eight on one new leaf
+       buffer); run eco-3 failed the slew limit with the registers spread
