@@ -155,7 +155,7 @@ had not been made when this table was last written.
      - none (holds)
      - The partition samples the per-partition enable with the hit, as it
        sampled ADAPT_EN.
-     - bench ``adapt_mask`` (hits at T-2 step, hits at T-1 do not)
+     - bench ``adapt_mask`` (hits at T-2 step, hits at T-1 do not), open
    * - C2
      - The specification said a mask write is taken at once while a
        coefficient read runs, but a request made after an AHB reset waits
@@ -168,7 +168,8 @@ had not been made when this table was last written.
        ERROR, and the mask then reads 0.
      - low
      - Specification states both outcomes and the mask value.
-     - bench ``adapt_mask`` (reset alone, access in the first cycle after)
+     - bench ``adapt_mask`` (reset alone, access in the first cycle after),
+       open
    * - C4
      - Two gates (select and AND) after the phase register, placed at the
        hub's far side, use about 3.4 ns of the 3.5 ns input budget to
@@ -190,7 +191,7 @@ had not been made when this table was last written.
        wider AHB decode would serve 0x0024 to 0x003C as aliases of CTRL.
      - medium (trap)
      - Word 8 is decoded on all twelve address bits on both sides.
-     - bench ``adapt_mask`` (0x0024 to 0x003C still ERROR)
+     - bench ``adapt_mask`` (0x0024 to 0x003C still ERROR), open
    * - C7
      - The old ``adapt_en`` repeaters would be left driving nothing.
      - low
