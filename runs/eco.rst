@@ -129,3 +129,21 @@ driver, and not the function of the driver's inputs in the routed netlist.
 The fix is to judge every reused net by its function in the routed netlist
 (or to prove the changed routed netlist against the patched synthesis before
 the stage takes it on); it is open.
+
+Bench run of the change
+=======================
+
+The model patch and the bench run ``adapt_mask`` (``eco/model.patch``,
+``eco/tb.patch``) were run in a scratch tree built as make builds
+``build/eco/src``, with the sign-off's bench (``--only bench``): all 13 runs
+pass, 17 of 17 items, with the figures unchanged (1 vector per cycle, loop 8,
+load 3, first transfer after ``hresetn`` 8). ``adapt_mask`` simulates about
+83,400 clk_smp cycles in about 1 s. It fails on release 1.0's RTL (309
+errors) and on five faulty copies of the patched RTL: mask bit off by one,
+mask ignored, mask not cleared by ``rst_smp_n``, upper bits read as ones, and
+the mask one cycle late (2,918 errors, all in the hits-in-flight section).
+
+Open: the sign-off's design check allows at most 12 bench runs, and
+``designs/tieq_top_eco.json`` lists 13, so the design check of
+``tieq_top_eco`` fails until one run is folded into another. The random-start
+reset runs were not made on the patched sources.
