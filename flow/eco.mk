@@ -45,35 +45,50 @@ ECO_DIFF = $(ECO)/diff
 ECO_CHANGES = $(ECO_DIFF)/changes.tcl
 ECO_TARGET = $(ECO_DIFF)/target.v
 
-$(ECO_DIFF)/inputs.key: FORCE $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BACKEND)/final.done
-	$(call content_key,$@,scripts/eco_diff.py $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_VIEWS)/final.v $(TOP_VIEWS)/final.def,)
-
 ECO_DIFF_ARGS = $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW_TOP),--lib $(lib)) \
   --partition-lef $(PART_VIEWS)/tieq_part.lef
 
+# The routed netlist holds the scan chains, so its proofs hold scan_en at 0 and
+# leave out the partitions' scan inputs and the scan outputs
+ECO_DIFF_SCAN = --constant scan_en=0 --scan-data scan_in --scan-data scan_out
+
+$(ECO_DIFF)/inputs.key: FORCE $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BACKEND)/final.done
+	$(call content_key,$@,scripts/eco_diff.py $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_VIEWS)/final.v $(TOP_VIEWS)/final.def,$(ECO_DIFF_ARGS) $(ECO_DIFF_SCAN))
+
+# The target netlist is written only once it is proved equal to the patched
+# synthesis, and a failed proof takes the change file with it
 $(ECO_CHANGES): $(ECO_DIFF)/inputs.key
 	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
-	  --def $(TOP_VIEWS)/final.def --output $@ --report $(ECO_DIFF)/changes.rpt > $(ECO_DIFF)/diff.log 2>&1 \
-	  || { tail -5 $(ECO_DIFF)/diff.log; exit 1; }
-	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --changes $@ \
-	  --apply-to $(TOP_NETLIST) --write $(ECO_DIFF)/patched_synth.v --against $(ECO_NETLIST)
-	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --changes $@ \
-	  --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET)
+	rm -f $@ $(ECO_TARGET)
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) $(ECO_DIFF_SCAN) --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	  --def $(TOP_VIEWS)/final.def --routed $(TOP_VIEWS)/final.v --output $@ --report $(ECO_DIFF)/changes.rpt \
+	  > $(ECO_DIFF)/diff.log 2>&1 || { tail -5 $(ECO_DIFF)/diff.log; exit 1; }
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) $(ECO_DIFF_SCAN) --changes $@ \
+	  --apply-to $(TOP_VIEWS)/final.v --write $(ECO_TARGET) --against $(ECO_NETLIST) \
+	  > $(ECO_DIFF)/target.log 2>&1 || { cat $(ECO_DIFF)/target.log; rm -f $@; exit 1; }
+	cat $(ECO_DIFF)/target.log
 
-# A change file with one multiplexer's data inputs swapped must be refused,
-# and an unknown cell must stop the derivation
+# The proof of the target must refuse a change file with one multiplexer's
+# data inputs swapped, and one with an inverter made a buffer, which is how a
+# reused net of the wrong polarity shows; an unknown cell must stop the
+# derivation
 ECO_DIFF_SELFTEST = $(ECO_DIFF)/selftest
+eco_diff_refused = $(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) $(ECO_DIFF_SCAN) --apply-to $(TOP_VIEWS)/final.v \
+  --changes $(ECO_DIFF_SELFTEST)/$(1).tcl --write $(ECO_DIFF_SELFTEST)/$(1).v --against $(ECO_NETLIST) \
+  > $(ECO_DIFF_SELFTEST)/$(1).log 2>&1; test $$? -eq 1 && grep 'differs from the new one' $(ECO_DIFF_SELFTEST)/$(1).log
+
 .PHONY: eco-diff-selftest
 eco-diff-selftest: $(ECO_CHANGES)
 	rm -rf $(ECO_DIFF_SELFTEST) && mkdir -p $(ECO_DIFF_SELFTEST)
 	sed '0,/sg13g2_mux2_1/{/sg13g2_mux2_1/{s/{A0 /{A9 /;s/ A1 / A0 /;s/{A9 /{A1 /}}' $(ECO_CHANGES) > $(ECO_DIFF_SELFTEST)/swapped.tcl
-	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --apply-to $(TOP_NETLIST) --changes $(ECO_DIFF_SELFTEST)/swapped.tcl \
-	  --write $(ECO_DIFF_SELFTEST)/swapped.v --against $(ECO_NETLIST) > $(ECO_DIFF_SELFTEST)/swapped.log 2>&1; test $$? -eq 1
-	grep 'differs from the new one' $(ECO_DIFF_SELFTEST)/swapped.log
+	! cmp -s $(ECO_CHANGES) $(ECO_DIFF_SELFTEST)/swapped.tcl
+	$(call eco_diff_refused,swapped)
+	sed '0,/sg13g2_inv_1 {A /s/sg13g2_inv_1 {A \(.*\) Y /sg13g2_buf_1 {A \1 X /' $(ECO_CHANGES) > $(ECO_DIFF_SELFTEST)/inverter.tcl
+	! cmp -s $(ECO_CHANGES) $(ECO_DIFF_SELFTEST)/inverter.tcl
+	$(call eco_diff_refused,inverter)
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nand9_1 /' $(TOP_NETLIST) > $(ECO_DIFF_SELFTEST)/unknown.v
-	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) --old $(ECO_DIFF_SELFTEST)/unknown.v --new $(ECO_NETLIST) \
-	  --def $(TOP_VIEWS)/final.def --output $(ECO_DIFF_SELFTEST)/unknown.tcl \
+	$(PYTHON) scripts/eco_diff.py $(ECO_DIFF_ARGS) $(ECO_DIFF_SCAN) --old $(ECO_DIFF_SELFTEST)/unknown.v --new $(ECO_NETLIST) \
+	  --def $(TOP_VIEWS)/final.def --routed $(TOP_VIEWS)/final.v --output $(ECO_DIFF_SELFTEST)/unknown.tcl \
 	  --report $(ECO_DIFF_SELFTEST)/unknown.txt > $(ECO_DIFF_SELFTEST)/unknown.log 2>&1; test $$? -eq 1
 	grep 'unknown cell type' $(ECO_DIFF_SELFTEST)/unknown.log
 

@@ -243,6 +243,8 @@ class Master:
         self.symmetries = {}
         self.area = 0.0
         self.family_name = name
+        self.next_state = None
+        self.controls = ()
 
     def outputs(self):
         return [pin for pin, direction in self.pins.items() if direction == "output"]
@@ -316,6 +318,11 @@ def add_liberty_cell(cell, types, masters, path):
         master.kind = "gate"
     elif flops:
         master.kind = "ff"
+        if len(flops) == 1 and "next_state" in flops[0].attributes:
+            master.next_state = parse_function(flops[0].attributes["next_state"])
+            master.controls = tuple(parse_function(flops[0].attributes[attribute])
+                                    if attribute in flops[0].attributes else None
+                                    for attribute in ("clear", "preset", "clear_preset_var1", "clear_preset_var2"))
         for flop in flops:
             for attribute in ("next_state", "clear", "preset"):
                 if attribute in flop.attributes:
@@ -704,8 +711,8 @@ class Hasher:
             self.keys.append(key)
         return found
 
-    def hashes(self, netlist, rename=None):
-        return ConeHashes(self, netlist, rename or {})
+    def hashes(self, netlist, rename=None, constants=None, fold=False):
+        return ConeHashes(self, netlist, rename or {}, constants or {}, fold)
 
     def make_cell(self, family, pin, children):
         master = self.family_master[family]
@@ -989,10 +996,12 @@ class Prover:
 
 
 class ConeHashes:
-    def __init__(self, hasher, netlist, rename):
+    def __init__(self, hasher, netlist, rename, constants, fold):
         self.hasher = hasher
         self.netlist = netlist
         self.rename = rename
+        self.constants = constants
+        self.fold = fold
         self.memo = {}
 
     def leaf_key(self, net):
@@ -1004,6 +1013,8 @@ class ConeHashes:
         if source is None:
             raise EcoError(f"{self.netlist.path}: net {net} has no driver")
         if source[0] == "port":
+            if source[1] in self.constants:
+                return ("const", self.constants[source[1]])
             return ("port", source[1])
         if source[0] == "assign":
             return None
@@ -1065,6 +1076,14 @@ class ConeHashes:
         master = self.hasher.masters[self.netlist.instances[source[1]][0]]
         if master.is_buffer():
             return children[0]
+
+        # Folding over inverter pairs and held constants lets a routed cone, with repair's
+        # inverters and the scan enable held at 0, hash as synthesis built it
+        if self.fold and (len(master.inputs) == 1 or any(child in (self.hasher.zero, self.hasher.one)
+                                                         for child in children)):
+            found = self.hasher.simplify(master.functions[source[2]], dict(zip(master.inputs, children)))
+            if found is not None:
+                return found
         return self.hasher.make_cell(master.family_name, source[2], children)
 
 
@@ -1114,6 +1133,21 @@ def clock_source(netlist, masters, net):
             net = netlist.instances[source[1]][1][master.inputs[0]]
             continue
         return ("reg", source[1], source[2])
+
+
+def clock_polarity(netlist, masters, net):
+    """Clock source of a net through buffers and inverters, as the clock tree builds it, and whether it is inverted"""
+    inverted = False
+    while True:
+        source = clock_source(netlist, masters, net)
+        if source[0] == "clock":
+            return source + (inverted,)
+        master = masters[netlist.instances[source[1]][0]]
+        if not (master.kind == "comb" and len(master.inputs) == 1 and
+                master.functions.get(source[2]) == ("not", ("var", master.inputs[0]))):
+            return source + (inverted,)
+        inverted = not inverted
+        net = netlist.instances[source[1]][1][master.inputs[0]]
 
 
 # Routed DEF
@@ -1457,6 +1491,8 @@ class Context:
     pass
 
 
+REUSE_CHECKS = ("equal in structure", "proved equal", "replaced by another routed net", "kept as a complement",
+                "of another function", "undecided")
 LEAF_PRIORITY = {"const": 0, "port": 1, "reg": 2, "old": 3}
 
 
@@ -1504,7 +1540,80 @@ def reusable_nodes(context, old_hash):
             rejected["nets driven by another cell in the routed design"] += 1
             continue
         reusable[node] = ("old", routed_net)
+    check_routed_functions(context, reusable, rejected)
     return reusable, rejected
+
+
+def check_routed_functions(context, reusable, rejected):
+    """Each reused net must carry in the routed netlist what its namesake carries in the old synthesis"""
+    # Repair can put an inverter in front of a kept driver and swap the driver's function, so a
+    # net that keeps its name and driver may carry the complement, or something else altogether
+    hasher = context.hasher
+    checks = context.reuse_checks
+    claims = []
+    for node, connection in sorted(reusable.items()):
+        if connection[0] != "old":
+            continue
+        routed_node = context.routed_hash(plain(connection[1]))
+        if routed_node == node:
+            checks["equal in structure"] += 1
+            continue
+        signature = hasher.signature(node)
+        routed_signature = hasher.signature(routed_node)
+        if routed_signature == signature:
+            claims.append(("eq", node, routed_node))
+        elif routed_signature == hasher.mask & ~signature:
+            claims.append(("inv", node, routed_node))
+        else:
+            claims.append(("differs", node, routed_node))
+    proved = context.prover.prove([claim for claim in claims if claim[0] != "differs"])
+    results = iter(proved)
+    for kind, node, routed_node in claims:
+        result = next(results) if kind != "differs" else False
+        if kind == "eq" and result:
+            checks["proved equal"] += 1
+            continue
+        net = reusable.pop(node)[1]
+        other = routed_net_equal_to(context, node)
+        if kind == "inv" and result:
+            context.complements[plain(net)] = other
+        if other is not None:
+            reusable[node] = ("old", other)
+            checks["replaced by another routed net"] += 1
+        elif kind == "inv" and result:
+            complement = hasher.simplify(NOT, {"A": node})
+            if complement not in reusable:
+                reusable[complement] = ("old", net)
+            checks["kept as a complement"] += 1
+        else:
+            checks["undecided" if kind != "differs" and result is None else "of another function"] += 1
+            rejected["nets of another function in the routed netlist"] += 1
+
+
+def routed_net_equal_to(context, node):
+    """A net of the routed netlist with the function of a node: the same cone, or one proved equal"""
+    hasher = context.hasher
+    if context.routed_index is None:
+        by_node = defaultdict(list)
+        netlist = context.routed_netlist
+        for net, source in netlist.driver.items():
+            if source[0] != "inst" or context.routed.by_plain_net.get(net) is None:
+                continue
+            master = context.masters[netlist.instances[source[1]][0]]
+            if master.kind == "comb":
+                by_node[context.routed_hash(net)].append((master.is_buffer(), net))
+        by_signature = {}
+        for routed_node in sorted(by_node):
+            by_signature.setdefault(hasher.signature(routed_node), routed_node)
+        context.routed_index = (by_node, by_signature)
+    by_node, by_signature = context.routed_index
+    routed_node = node if node in by_node else by_signature.get(hasher.signature(node))
+    if routed_node is None or (routed_node != node and not context.prover.prove([("eq", node, routed_node)])[0]):
+        return None
+
+    # The net that a logic cell drives, ahead of the copies behind repair buffers
+    _, net = min(by_node[routed_node])
+    return context.routed.by_plain_net[net]
 
 
 def match_functions(context, roots):
@@ -1751,11 +1860,17 @@ def derive(arguments):
     context.old = read_netlist(arguments.old, masters, arguments.top)
     context.new = read_netlist(arguments.new, masters, arguments.top)
     context.routed = read_def(arguments.defin, masters)
+    context.routed_netlist = read_netlist(arguments.routed, masters, arguments.top)
     families = {masters[master_name].family_name for netlist in (context.old, context.new)
                 for master_name, _ in netlist.instances.values()}
     context.hasher = Hasher(masters, families)
     context.inverter = pick_inverter(masters, families)
     context.prover = Prover(context.hasher, arguments.solver_timeout)
+    context.constants = held_constants(arguments, context.routed_netlist)
+    context.routed_hash = context.hasher.hashes(context.routed_netlist, {}, context.constants, fold=True)
+    context.routed_index = None
+    context.reuse_checks = defaultdict(int)
+    context.complements = {}
     try:
         derive_with(arguments, context, started)
     finally:
@@ -1897,14 +2012,17 @@ def derive_with(arguments, context, started):
         plans.append((("pin", name, "inputs"), len(patch.cells) - count, "copied"))
     removed_routed = [routed_instance(name) for name in removed_registers]
 
-    # Change file, read back and applied to the old netlist
+    # Change file, read back and applied to the routed netlist
     draft = Path(arguments.output + ".draft")
     write_changes(arguments, draft, patch, redriven, removed_routed)
     try:
         changes = read_changes(draft)
-        patched, dropped = apply_changes(context.old, changes, masters)
+        patched, dropped = apply_changes(context.routed_netlist, changes, masters)
         rename = {eco_name: name for name, eco_name in patch.register_names.items()}
-        checked = check_patched(hasher, context.prover, patched, context.new, new_hash, rename)
+        checked = check_patched(hasher, context.prover,
+                                hasher.hashes(patched, rename, context.constants, fold=True),
+                                hasher.hashes(context.new, {}, context.constants, fold=True),
+                                set(arguments.scan_data))
     except EcoError:
         draft.unlink()
         raise
@@ -1983,8 +2101,8 @@ def connection_text(connection):
 def write_changes(arguments, path, patch, redriven, removed_routed):
     # Names keep the DEF's escapes (u_ctrl.rdata\[0\]), as the database holds them, inside braces
     # so that a Tcl list read leaves the backslashes in place
-    lines = [f"# Generated by scripts/eco_diff.py from {arguments.old} (before), {arguments.new} (after) "
-             f"and {arguments.defin} (routed); do not edit", ""]
+    lines = [f"# Generated by scripts/eco_diff.py from {arguments.old} (before), {arguments.new} (after), "
+             f"{arguments.routed} and {arguments.defin} (routed); do not edit", ""]
     lines.append("set ::eco_cells {")
     for eco_name, master_name, pins, source in patch.cells:
         pin_items = []
@@ -2107,14 +2225,17 @@ def apply_changes(old, changes, masters):
         if name not in netlist.instances or masters[netlist.instances[name][0]].kind not in ("ff", "gate"):
             raise EcoError(f"change file: added register {name} is not an added register cell")
 
-    # Cells whose outputs drive nothing
+    # Cells whose outputs the change leaves driving nothing
+    # Tie cells that drive only diodes have no load in a netlist, and they stay.
+    idle = {name for name, (master_name, connections) in old.instances.items()
+            if all(not old.loads.get(connections.get(pin), []) for pin in masters[master_name].outputs())}
     dropped = []
     connect(netlist, masters)
     while True:
         dead = []
         for name, (master_name, connections) in netlist.instances.items():
             master = masters[master_name]
-            if master.kind not in ("comb", "tie"):
+            if master.kind not in ("comb", "tie") or name in idle:
                 continue
             if all(not netlist.loads.get(connections.get(pin), []) for pin in master.outputs()):
                 dead.append(name)
@@ -2132,21 +2253,76 @@ def apply_changes(old, changes, masters):
     return netlist, sorted(dropped)
 
 
-def check_patched(hasher, prover, patched, new, new_hash, rename):
-    """Endpoints of the patched netlist against the new one: equal in structure, or proved equal"""
+def scan_base(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def proof_points(hashes, scan_data):
+    """Endpoint nodes of a netlist (the next state and other data pins of every register, the inputs of
+    macros and partitions, the output ports, leaving out those that carry scan data alone), and each
+    register's clock and reset and each macro's cell"""
+    hasher = hashes.hasher
+    netlist = hashes.netlist
     masters = hasher.masters
-    patched_hash = hasher.hashes(patched, rename)
-    patched_points = endpoints(patched, masters)
-    new_points = endpoints(new, masters)
-    renamed = {(key[0], rename.get(key[1], key[1]), *key[2:]): net for key, net in patched_points.items()}
-    if set(renamed) != set(new_points):
-        missing = sorted(set(new_points) - set(renamed))[:4]
-        extra = sorted(set(renamed) - set(new_points))[:4]
+    found = {}
+    cells = {}
+    for name, (master_name, connections) in netlist.instances.items():
+        master = masters[master_name]
+        if master.kind in ("comb", "tie"):
+            continue
+        if master.kind not in ("ff", "gate", "macro"):
+            raise EcoError(f"{netlist.path}: {name} is a {master.kind} cell ({master_name}), which is not supported")
+        label = hashes.rename.get(name, name)
+        pins = master.inputs if master.kind == "macro" else sorted(master.data_pins)
+        missing = [pin for pin in pins if pin not in connections]
+        if missing:
+            raise EcoError(f"{netlist.path}: {name} leaves {', '.join(missing)} open")
+
+        # A scan flop's next state with its scan enable held is the plain flop's D
+        if master.kind == "ff" and master.next_state is not None:
+            state_pins = function_variables(master.next_state)
+            nodes = {pin: hashes(connections[pin]) for pin in state_pins}
+            node = hasher.simplify(master.next_state, nodes)
+            if node is None:
+                raise EcoError(f"{netlist.path}: the next state of {name} matches no library cell")
+            found[("next", label)] = node
+            pins = [pin for pin in pins if pin not in state_pins]
+        for pin in pins:
+            if master.kind == "macro" and scan_base(pin) in scan_data:
+                continue
+            found[("pin", label, pin)] = hashes(connections[pin])
+        if master.kind == "macro":
+            cells[(label, "cell")] = master_name
+        elif master.kind == "ff":
+            cells[(label, "reset")] = master.controls
+        if master.kind in ("ff", "gate"):
+            for pin in sorted(master.clock_pins):
+                source = clock_polarity(netlist, masters, connections[pin])
+                if source[0] == "reg":
+                    source = ("reg", hashes.rename.get(source[1], source[1]), *source[2:])
+                cells[(label, pin)] = source
+    for bit, direction in netlist.port_bits.items():
+        if direction == "output" and scan_base(bit) not in scan_data:
+            found[("port", bit)] = hashes(bit)
+    return found, cells
+
+
+def check_patched(hasher, prover, patched_hash, new_hash, scan_data=()):
+    """Endpoints of the patched netlist against the new one: equal in structure, or proved equal"""
+    patched_points, patched_cells = proof_points(patched_hash, scan_data)
+    new_points, new_cells = proof_points(new_hash, scan_data)
+    if set(patched_points) != set(new_points):
+        missing = sorted(set(new_points) - set(patched_points))[:4]
+        extra = sorted(set(patched_points) - set(new_points))[:4]
         raise EcoError(f"the patched netlist's endpoints differ from the new one's: missing {missing}, extra {extra}")
+    for key in sorted(set(patched_cells) | set(new_cells)):
+        if patched_cells.get(key) != new_cells.get(key):
+            raise EcoError(f"the patched netlist differs from the new one at {key[0]}/{key[1]}: "
+                           f"{patched_cells.get(key)} against {new_cells.get(key)}")
     pairs = []
-    for key in sorted(renamed):
-        first = patched_hash(renamed[key])
-        second = new_hash(new_points[key])
+    for key in sorted(patched_points):
+        first = patched_points[key]
+        second = new_points[key]
         if first == second:
             continue
         if hasher.signature(first) != hasher.signature(second):
@@ -2156,7 +2332,7 @@ def check_patched(hasher, prover, patched, new, new_hash, rename):
     for (key, _, _), result in zip(pairs, results):
         if not result:
             raise EcoError(f"the patched netlist is not proved equal to the new one at {key}")
-    return len(renamed), len(pairs)
+    return len(patched_points), len(pairs)
 
 
 def added_register_name(name):
@@ -2223,6 +2399,18 @@ def write_verilog(netlist, masters, path, header):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def held_constants(arguments, netlist):
+    constants = {}
+    for item in arguments.constant:
+        match = re.fullmatch(r"([^=]+)=([01])", item)
+        if not match:
+            raise EcoError(f"--constant {item} is not PORT=0 or PORT=1")
+        if netlist.port_bits.get(match.group(1)) != "input":
+            raise EcoError(f"--constant {item}: {match.group(1)} is not an input port of {netlist.path}")
+        constants[match.group(1)] = int(match.group(2))
+    return constants
+
+
 def apply_only(arguments):
     masters = load_masters(arguments)
     old = read_netlist(arguments.apply_to, masters, arguments.top)
@@ -2231,7 +2419,8 @@ def apply_only(arguments):
     write_verilog(patched, masters, arguments.write,
                   f"Patched by scripts/eco_diff.py: {arguments.apply_to} with {arguments.changes}")
     print(f"eco_diff.py: {len(changes['cells'])} cells added, {len(changes['endpoints'])} endpoints re-driven, "
-          f"{len(changes['removed'])} registers removed, {len(dropped)} dead cells dropped; {arguments.write}")
+          f"{len(changes['removed'])} registers removed, {len(dropped)} dead cells dropped "
+          f"({' '.join(dropped[:20]) + (' ...' if len(dropped) > 20 else '')}); {arguments.write}")
     if not arguments.against:
         return
 
@@ -2245,9 +2434,14 @@ def apply_only(arguments):
     if unknown:
         raise EcoError(f"added registers {unknown} match no register of {arguments.against}")
     rename = {name: added[name] for name in changes["added"]}
+    constants = held_constants(arguments, patched)
     prover = Prover(hasher, arguments.solver_timeout)
     try:
-        compared, proved = check_patched(hasher, prover, patched, new, hasher.hashes(new), rename)
+        compared, proved = check_patched(hasher, prover, hasher.hashes(patched, rename, constants, fold=True),
+                                         hasher.hashes(new, {}, constants, fold=True), set(arguments.scan_data))
+    except EcoError:
+        Path(arguments.write).replace(arguments.write + ".unproved")
+        raise
     finally:
         prover.close()
     print(f"eco_diff.py: {arguments.write} equals {arguments.against} at all {compared} endpoints "
@@ -2258,7 +2452,8 @@ def apply_only(arguments):
 
 def write_report(arguments, context, changed, restructured, only_new, only_old, patch,
                  redriven, removed_registers, dropped, checked, plans, model_count):
-    lines = [f"ECO netlist changes: {arguments.old} to {arguments.new}, routed {arguments.defin}", ""]
+    lines = [f"ECO netlist changes: {arguments.old} to {arguments.new}, routed {arguments.routed} "
+             f"and {arguments.defin}", ""]
 
     def point_name(key):
         return f"{key[1]}/{key[2]}" if key[0] == "pin" else f"port {key[1]}"
@@ -2317,21 +2512,24 @@ def write_report(arguments, context, changed, restructured, only_new, only_old, 
     lines.append("")
     lines.append(f"Reusable connections of the routed design: {len(context.reusable)}; passed over: " +
                  (", ".join(f"{count} {why}" for why, count in sorted(context.rejected.items())) or "none"))
+    lines.append("Reused nets against the routed netlist: " +
+                 ", ".join(f"{context.reuse_checks[why]} {why}" for why in REUSE_CHECKS))
+    for name, other in sorted(context.complements.items()):
+        lines.append(f"  {name} carries the complement of its namesake in the routed netlist; " +
+                     (f"{other} is used instead" if other else "used through an inverter where needed"))
     lines.append(f"Functional matches: {context.function_claims} tried, {len(context.functional)} equal, "
                  f"{len(context.inverted)} inverted, {context.undecided} undecided; "
                  f"{model_count} SAT models added to {BASE_BITS} random values")
     lines.append(f"SAT queries: {context.prover.queries} in {context.prover.seconds:.1f} s")
     lines.append(f"Cells planned {context.remap[0]}, after covering with library cells {context.remap[1]}")
     lines.append("")
-    routed = [name for name in dropped if name in context.routed.by_plain_instance]
-    lines.append(f"Old cells that become dead ({len(dropped)}, {len(routed)} of them in the routed design by name)")
+    lines.append(f"Routed cells that become dead ({len(dropped)})")
     for name in dropped:
-        lines.append(f"  {name}  {context.old.instances[name][0]}" +
-                     ("" if name in context.routed.by_plain_instance else "  (not in the routed design)"))
+        lines.append(f"  {name}  {context.routed_netlist.instances[name][0]}")
     lines.append("")
     lines.append(f"Endpoints re-driven: {len(redriven)}")
-    lines.append(f"Patched old netlist against the new one: {checked[0]} endpoints, {checked[1]} of them "
-                 f"restructured and proved by the SAT solver, the rest equal in structure")
+    lines.append(f"Patched routed netlist against the new one: {checked[0]} endpoints, {checked[1]} of them "
+                 f"proved by the SAT solver, the rest equal in structure")
     lines.append(f"Run time {context.seconds:.1f} s")
     Path(arguments.report).write_text("\n".join(lines) + "\n")
 
@@ -2345,12 +2543,17 @@ def main():
     parser.add_argument("--old", help="synthesized netlist of the routed release")
     parser.add_argument("--new", help="synthesized netlist after the change")
     parser.add_argument("--def", dest="defin", help="routed DEF of the release")
+    parser.add_argument("--routed", help="routed netlist of the release, whose functions decide the reuse of its nets")
     parser.add_argument("--output", help="change file to write (Tcl)")
     parser.add_argument("--report", help="text report to write")
     parser.add_argument("--apply-to", help="netlist to patch with --changes")
     parser.add_argument("--changes", help="change file to apply")
     parser.add_argument("--write", help="patched netlist to write")
     parser.add_argument("--against", help="netlist that the patched one must equal at every endpoint")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="input port held at a value in the routed netlist and its proofs, as PORT=0")
+    parser.add_argument("--scan-data", action="append", default=[],
+                        help="output port or partition pin that carries scan data alone, left out of the proof")
     parser.add_argument("--solver-timeout", type=float, default=60.0, help="seconds for one SAT query")
     parser.add_argument("--examples", type=int, default=32, help="SAT models kept for each changed endpoint")
     parser.add_argument("--candidates", type=int, default=12, help="conditions tried for each changed endpoint")
@@ -2362,8 +2565,9 @@ def main():
                 parser.error("--apply-to needs --changes and --write")
             apply_only(arguments)
         else:
-            if not all((arguments.old, arguments.new, arguments.defin, arguments.output, arguments.report)):
-                parser.error("--old, --new, --def, --output and --report are needed")
+            if not all((arguments.old, arguments.new, arguments.defin, arguments.routed, arguments.output,
+                        arguments.report)):
+                parser.error("--old, --new, --def, --routed, --output and --report are needed")
             derive(arguments)
     except EcoError as error:
         print(f"eco_diff.py: error: {error}", file=sys.stderr)
