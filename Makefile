@@ -527,3 +527,6 @@ flat-clocks-selftest:
 	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
 -include flow/eco.mk
 -include flow/views11.mk
+-include flow/handoff11.mk
+-include tools/sim11.mk
+-include tools/equiv11.mk
