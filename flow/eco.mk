@@ -104,6 +104,7 @@ ECO_RESULTS = $(ECO_BACKEND)/results/ihp-sg13g2/tieq_top/base
 ECO_VIEWS = $(ECO_BACKEND)/views
 ECO_CLOCK_REACH = 60
 ECO_ROUTE_ARGS = -or_seed 1 -verbose 1
+ECO_EDIT_TCL = tools/eco_edit.tcl
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tieq_top/backend.mk \
@@ -114,13 +115,13 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RCX_RULES=$(RC_RULES) YOSYS_EXE=/bin/false
 
 $(ECO_BACKEND)/eco.key: FORCE $(ECO_CHANGES)
-	$(call content_key,$@,flow/scripts/eco_top.tcl flow/scripts/scan_util.tcl flow/tieq_top/backend.mk $(FLOW_COMMON) $(ECO_TARGET) $(TOP_BACKEND_RESULTS)/6_final.odb,$(ECO_CLOCK_REACH) $(ECO_ROUTE_ARGS))
+	$(call content_key,$@,flow/scripts/eco_top.tcl $(ECO_EDIT_TCL) flow/scripts/scan_util.tcl flow/tieq_top/backend.mk $(FLOW_COMMON) $(ECO_TARGET) $(TOP_BACKEND_RESULTS)/6_final.odb,$(ECO_CLOCK_REACH) $(ECO_ROUTE_ARGS))
 
 $(ECO_BACKEND)/route.done: $(ECO_BACKEND)/eco.key $(ECO_CHANGES)
 	mkdir -p $(ECO_RESULTS) $(ECO_BACKEND)/reports
 	rm -f $(ECO_RESULTS)/6_*
 	ECO_START_ODB=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(TOP_BACKEND_RESULTS)/6_final.sdc \
-	ECO_NETLIST=$(CURDIR)/$(ECO_TARGET) ECO_REPORT=$(CURDIR)/$(ECO_BACKEND)/reports/eco.rpt \
+	ECO_NETLIST=$(CURDIR)/$(ECO_TARGET) ECO_EDIT_TCL=$(CURDIR)/$(ECO_EDIT_TCL) ECO_REPORT=$(CURDIR)/$(ECO_BACKEND)/reports/eco.rpt \
 	ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	ECO_FROZEN=$(CURDIR)/$(ECO_BACKEND)/reports/frozen.toml ECO_FROZEN_START=$(ECO_START)/tieq_top.def \
 	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BACKEND)/eco.log 2>&1 \
@@ -149,3 +150,45 @@ eco-top: $(ECO_BACKEND)/eco.done $(ECO_START)/tieq_top.def
 eco-frozen: $(ECO_BACKEND)/route.done
 	@cmp $(ECO_BACKEND)/reports/frozen.toml signoff/tieq_top_eco.frozen.toml \
 	  || { echo "signoff/tieq_top_eco.frozen.toml differs from the ECO stage's; copy $(ECO_BACKEND)/reports/frozen.toml"; exit 1; }
+
+# Global-route overflow of release 1.0's layout and of the ECO'd one, each
+# routed again from scratch with the same settings. The ECO's incremental
+# route is not compared, since it starts from the detailed wires.
+ECO_OVERFLOW = $(ECO)/overflow
+eco_overflow_route = $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_overflow.tcl RUN_LOG_NAME_STEM=overflow_$(1) \
+  OVERFLOW_ODB=$(CURDIR)/$(2) OVERFLOW_REPORT=$(CURDIR)/$(ECO_OVERFLOW)/$(1).rpt > $(ECO_OVERFLOW)/$(1).log 2>&1 \
+  || { tail -5 $(ECO_OVERFLOW)/$(1).log; exit 1; }; test -f $(ECO_OVERFLOW)/$(1).rpt
+eco_overflow_total = awk -F'congestion:' '/congestion:/ { gcells++; tracks += $$2 } END { print tracks + 0, gcells + 0 }' $(1)
+# $(1) start report, $(2) final report
+eco_overflow_compare = read start_tracks start_gcells <<< "$$($(call eco_overflow_total,$(1)))"; \
+  read final_tracks final_gcells <<< "$$($(call eco_overflow_total,$(2)))"; \
+  echo "global-route overflow: release 1.0 $$start_tracks tracks on $$start_gcells gcells, ECO $$final_tracks tracks on $$final_gcells gcells"; \
+  test $$final_tracks -le $$start_tracks && test $$final_gcells -le $$start_gcells
+
+.PHONY: eco-overflow eco-overflow-selftest
+eco-overflow: SHELL = /bin/bash
+eco-overflow: $(ECO_BACKEND)/eco.done
+	mkdir -p $(ECO_OVERFLOW)
+	rm -f $(ECO_OVERFLOW)/*.rpt
+	$(call eco_overflow_route,start,$(TOP_BACKEND_RESULTS)/6_final.odb)
+	$(call eco_overflow_route,final,$(ECO_RESULTS)/6_final.odb)
+	@$(call eco_overflow_compare,$(ECO_OVERFLOW)/start.rpt,$(ECO_OVERFLOW)/final.rpt) \
+	  && echo "ECO-OVERFLOW PASS" || { echo "ECO-OVERFLOW FAIL: the ECO adds overflow"; exit 1; }
+
+# The comparison must fail on a final report with one more crowded gcell
+eco-overflow-selftest: SHELL = /bin/bash
+eco-overflow-selftest:
+	test -f $(ECO_OVERFLOW)/start.rpt
+	{ cat $(ECO_OVERFLOW)/start.rpt; printf 'violation type: Horizontal congestion\n\tcomment: capacity:20 usage:21 congestion:1\n'; } \
+	  > $(ECO_OVERFLOW)/one_more.rpt
+	! { $(call eco_overflow_compare,$(ECO_OVERFLOW)/start.rpt,$(ECO_OVERFLOW)/one_more.rpt); }
+
+# The ECO'd top's DRC with the kit's extra rules, which its release run leaves
+# out at this size: a copy of the configuration without that setting
+ECO_DRC_EXTRA = $(ECO)/drc_extra
+.PHONY: eco-drc-extra
+eco-drc-extra:
+	mkdir -p $(ECO_DRC_EXTRA)
+	sed -e '/^\[decks\]/,/^extra_rules/d' signoff/tieq_top_eco.toml > $(ECO_DRC_EXTRA)/tieq_top_eco.toml
+	! grep -q extra_rules $(ECO_DRC_EXTRA)/tieq_top_eco.toml
+	signoff run $(ECO_DRC_EXTRA)/tieq_top_eco.toml --only drc -j 4 --out $(ECO_DRC_EXTRA)/out

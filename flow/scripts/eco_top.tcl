@@ -22,6 +22,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(ECO_REPORT) w]
 source $::env(FLOW_SCRIPTS)/scan_util.tcl
+source $::env(ECO_EDIT_TCL)
 
 proc eco_note { text } {
   puts $::report $text
@@ -128,11 +129,11 @@ foreach inst [$block getInsts] {
 }
 
 # Global route as release 1.0 left it
-set before [follow_edits]
+set before [eco_open_session]
 eco_note "global route before the edit: $before"
 
 # The patched netlist
-set changed_nets [update_netlist $::env(ECO_NETLIST)]
+set changed_nets [eco_take_netlist $::env(ECO_NETLIST)]
 eco_note "netlist: $changed_nets nets with other pins"
 
 set added {}
@@ -560,18 +561,86 @@ foreach inst [$block getInsts] {
 }
 eco_note "antenna diodes removed with their nets: $diodes_removed"
 
-# Place and route the change, every start cell held
+# New logic at the middle of what it connects
+# The netlist step puts a new cell near one of its nets only, which left the
+# mask's decode a millimetre from its registers (run eco-4). Each new gate
+# goes to the mean of its nets' other pins, a few rounds over, with start
+# cells, registers and pins fixed, and is then legalized beside that point.
+proc eco_pin_point { pin } {
+  set inst [$pin getInst]
+  if { [[$inst getMaster] isBlock] } {
+    lassign [$pin getAvgXY] ok x y
+    if { $ok } {
+      return [list $x $y]
+    }
+  }
+  return [eco_center $inst]
+}
+
+set new_logic {}
+foreach inst $added {
+  if { [lsearch -exact $new_flops $inst] < 0 && [lsearch -exact $new_clock_buffers $inst] < 0
+       && ![string match sg13g2_antenna* [[$inst getMaster] getName]] } {
+    lappend new_logic $inst
+  }
+}
+for { set round 0 } { $round < 30 } { incr round } {
+  foreach inst $new_logic {
+    set xs 0.0
+    set ys 0.0
+    set nets 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if { $net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+        continue
+      }
+      set points {}
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $inst && ![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]] } {
+          lappend points [eco_pin_point $other]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+      if { [llength $points] == 0 } {
+        continue
+      }
+      set net_x 0.0
+      set net_y 0.0
+      foreach point $points {
+        set net_x [expr { $net_x + [lindex $point 0] }]
+        set net_y [expr { $net_y + [lindex $point 1] }]
+      }
+      set xs [expr { $xs + $net_x / [llength $points] }]
+      set ys [expr { $ys + $net_y / [llength $points] }]
+      incr nets
+    }
+    if { $nets > 0 } {
+      $inst setLocation [expr { round($xs / $nets) }] [expr { round($ys / $nets) }]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 eco_hold_start_cells LOCKED
-set after [follow_edits -detailed -route_args $::env(ECO_ROUTE_ARGS) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+remove_fillers
+detailed_placement
+foreach inst $new_logic {
+  lassign [eco_center $inst] x y
+  eco_note "logic: [$inst getName] ([[$inst getMaster] getName]) at [format {%.1f %.1f} [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]"
+}
+
+# Place and route the change, every start cell held
+set after [eco_route_edits $::env(ECO_ROUTE_ARGS) [list -ext_model_file $::env(RCX_RULES)]]
 eco_note "global route and detailed route after the edit: $after"
 
-# Repair on the extracted routes, as the router's post-route stage does
+# Repair on the extracted routes, as after the flow's detailed route
 # The new enables cross up to 2.9 mm to partition 0, and the mask's decode
 # sits on the held AHB registers' bounded crossing, so the repair gets its
 # further rounds for misses that are closing.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::env(ECO_ROUTE_ARGS) -more_rounds
+eco_repair_routes $::env(ECO_ROUTE_ARGS) [list -ext_model_file $::env(RCX_RULES)]
 eco_hold_start_cells PLACED
 
 # Fill again where the new cells left gaps
@@ -640,6 +709,9 @@ close $frozen
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Global route of the final layout, measured as before the edit
+eco_note "global route of the final layout: [eco_open_session]"
 
 # Clock nets touched: fanout, slew and arrival at each sink
 estimate_parasitics -placement
