@@ -530,3 +530,4 @@ flat-clocks-selftest:
 -include flow/handoff11.mk
 -include tools/sim11.mk
 -include tools/equiv11.mk
+-include flow/release11.mk

@@ -151,37 +151,45 @@ eco-frozen: $(ECO_BACKEND)/route.done
 	@cmp $(ECO_BACKEND)/reports/frozen.toml signoff/tieq_top_eco.frozen.toml \
 	  || { echo "signoff/tieq_top_eco.frozen.toml differs from the ECO stage's; copy $(ECO_BACKEND)/reports/frozen.toml"; exit 1; }
 
-# Global-route overflow of release 1.0's layout and of the ECO'd one, each
-# routed again from scratch with the same settings. The ECO's incremental
-# route is not compared, since it starts from the detailed wires.
+# Global-route overflow
+# The stage's edit session routes the start layout globally before the edit
+# and the final layout after it, and the ECO must not add overflow between
+# the two. Both layouts are also routed again from scratch with the same
+# settings and reported, without a verdict, since that route's overflow
+# moves by tens of tracks with any change of the netlist (runs/eco.rst).
 ECO_OVERFLOW = $(ECO)/overflow
+eco_overflow_field = sed -n 's/^global route $(1): overflow \([0-9.]*\) edges \([0-9]*\) .*/\1 \2/p' $(2)
+# $(1) the report line's name for the second layout, $(2) report
+eco_overflow_compare = read before_tracks before_edges <<< "$$($(call eco_overflow_field,before the edit,$(2)))"; \
+  read after_tracks after_edges <<< "$$($(call eco_overflow_field,$(1),$(2)))"; \
+  test -n "$$before_tracks" -a -n "$$after_tracks" || { echo "ECO-OVERFLOW FAIL: no overflow figures in $(2)"; exit 1; }; \
+  echo "global-route overflow: before the edit $$before_tracks on $$before_edges edges, $(1) $$after_tracks on $$after_edges edges"; \
+  awk -v before=$$before_tracks -v after=$$after_tracks 'BEGIN { exit !(after <= before) }' && test $$after_edges -le $$before_edges
+
 eco_overflow_route = $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_overflow.tcl RUN_LOG_NAME_STEM=overflow_$(1) \
   OVERFLOW_ODB=$(CURDIR)/$(2) OVERFLOW_REPORT=$(CURDIR)/$(ECO_OVERFLOW)/$(1).rpt > $(ECO_OVERFLOW)/$(1).log 2>&1 \
   || { tail -5 $(ECO_OVERFLOW)/$(1).log; exit 1; }; test -f $(ECO_OVERFLOW)/$(1).rpt
 eco_overflow_total = awk -F'congestion:' '/congestion:/ { gcells++; tracks += $$2 } END { print tracks + 0, gcells + 0 }' $(1)
-# $(1) start report, $(2) final report
-eco_overflow_compare = read start_tracks start_gcells <<< "$$($(call eco_overflow_total,$(1)))"; \
-  read final_tracks final_gcells <<< "$$($(call eco_overflow_total,$(2)))"; \
-  echo "global-route overflow: release 1.0 $$start_tracks tracks on $$start_gcells gcells, ECO $$final_tracks tracks on $$final_gcells gcells"; \
-  test $$final_tracks -le $$start_tracks && test $$final_gcells -le $$start_gcells
 
-.PHONY: eco-overflow eco-overflow-selftest
+.PHONY: eco-overflow eco-overflow-selftest eco-overflow-scratch
 eco-overflow: SHELL = /bin/bash
-eco-overflow: $(ECO_BACKEND)/eco.done
+eco-overflow: $(ECO_BACKEND)/route.done
+	@$(call eco_overflow_compare,of the final layout,$(ECO_BACKEND)/reports/eco.rpt) \
+	  && echo "ECO-OVERFLOW PASS" || { echo "ECO-OVERFLOW FAIL: the ECO adds overflow"; exit 1; }
+
+# The comparison must fail on the edit session's route right after the edit,
+# before detailed routing, which overflows by a few tracks
+eco-overflow-selftest: SHELL = /bin/bash
+eco-overflow-selftest: $(ECO_BACKEND)/route.done
+	! { $(call eco_overflow_compare,and detailed route after the edit,$(ECO_BACKEND)/reports/eco.rpt); }
+
+eco-overflow-scratch: SHELL = /bin/bash
+eco-overflow-scratch: $(ECO_BACKEND)/eco.done
 	mkdir -p $(ECO_OVERFLOW)
 	rm -f $(ECO_OVERFLOW)/*.rpt
 	$(call eco_overflow_route,start,$(TOP_BACKEND_RESULTS)/6_final.odb)
 	$(call eco_overflow_route,final,$(ECO_RESULTS)/6_final.odb)
-	@$(call eco_overflow_compare,$(ECO_OVERFLOW)/start.rpt,$(ECO_OVERFLOW)/final.rpt) \
-	  && echo "ECO-OVERFLOW PASS" || { echo "ECO-OVERFLOW FAIL: the ECO adds overflow"; exit 1; }
-
-# The comparison must fail on a final report with one more crowded gcell
-eco-overflow-selftest: SHELL = /bin/bash
-eco-overflow-selftest:
-	test -f $(ECO_OVERFLOW)/start.rpt
-	{ cat $(ECO_OVERFLOW)/start.rpt; printf 'violation type: Horizontal congestion\n\tcomment: capacity:20 usage:21 congestion:1\n'; } \
-	  > $(ECO_OVERFLOW)/one_more.rpt
-	! { $(call eco_overflow_compare,$(ECO_OVERFLOW)/start.rpt,$(ECO_OVERFLOW)/one_more.rpt); }
+	@echo "global route from scratch: release 1.0 $$($(call eco_overflow_total,$(ECO_OVERFLOW)/start.rpt)), ECO $$($(call eco_overflow_total,$(ECO_OVERFLOW)/final.rpt)) (tracks over, gcells)"
 
 # The ECO'd top's DRC with the kit's extra rules, which its release run leaves
 # out at this size: a copy of the configuration without that setting
