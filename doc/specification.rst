@@ -249,8 +249,12 @@ crosses the same distance to the partition. The select costs about 0.3 ns
 port budgets below). From the hub's far side to partition 0 the wire is about
 2.9 mm, about 2.1 ns by the budget's own figure, so the path uses about
 3.4 ns of the 3.5 ns only if the select sits at the far side of the hub and
-the launch comes 0.4 ns late. The ECO places the select near its partition's
-side and its timing run reports the four paths. The mask registers, ADAPT_EN
+the launch comes 0.4 ns late. The ECO places each select at the mean of the
+pins it joins, which for partition 0 is in the north band at x 1625 um, so
+the long wire is shared between the select's inputs and its output. On the
+routed layout of run eco-8 the four paths meet the slow corner with 0.745,
+1.453, 1.040 and 1.448 ns to spare (partitions 0 to 3, the project's
+extraction). The mask registers, ADAPT_EN
 and the phase register are all launch registers under the partition's
 clock bound.
 
@@ -637,3 +641,50 @@ partition's timing view, so no bound is set on it. The bound applies to
 midway between its early and late arrival. It is held in ``shift`` as well,
 since that mode runs on the same tree. Memory clock pins sit on no port
 path, and ``hclk`` reaches no partition.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is made on release 1.0's routed top, which stays where it is.
+No start cell moves, and the partition, its database and its views are used
+as they are. The ECO stage takes on the routed netlist with the change made,
+places each new gate at the mean of the pins it joins, makes the eight mask
+registers scan flops in the nearest ``clk_smp`` chain, and clocks them from
+one new leaf buffer, because every leaf near ``u_ctrl`` already drives the
+kit's fanout limit of 8. Only the changed nets are routed again, and the
+repair on the extracted routes may add buffers and size new cells but moves
+no start cell.
+
+The sign-off's frozen check compares the final layout with a copy of release
+1.0's routed layout and keeps its ports, pins, pin order, outline, placement
+and clock tree. Only the start cells that the change removes and the new
+sinks and buffer of the clock tree are excepted, from the list that the stage
+writes. The check's figures have these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - No start cell may move.
+   * - ``cells_added``
+     - at most 750
+     - About 5 % of the top's 14,828 cells outside fill. The change brings
+       66 (8 registers, 53 gates, a clock buffer and 4 antenna diodes), and
+       the rest is repair of the held AHB registers' bounded crossing, which
+       the new decode and read-back join.
+   * - ``cells_removed``
+     - at most 20
+     - The derivation leaves at most 10 start cells dead (the old read-back
+       and decode gates and the inverters that fed only them), and as many
+       again allows for repair buffers taken out.
+   * - ``nets_rerouted``
+     - at most 1,500
+     - About a tenth of the top's 13,900 signal nets.
+
+The stage's global route of the final layout must show no more overflow than
+the same route of the start layout.
+

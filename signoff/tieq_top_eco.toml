@@ -97,3 +97,15 @@ reason = "only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, whic
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 750
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
