@@ -1,6 +1,6 @@
-=================================
-Release 1.1 ECO: first stage runs
-=================================
+=====================
+Release 1.1 ECO runs
+=====================
 
 Release 1.1 adds ADAPT_MASK (see the specification, Held phases) as a
 functional ECO on the routed top of release 1.0. ``make eco-top`` applies the
@@ -8,10 +8,10 @@ patches in ``eco/`` to a copy of the sources, synthesizes the patched top with
 release 1.0's script and settings, derives the netlist changes from the two
 synthesized netlists (``scripts/eco_diff.py``), makes them in a copy of release
 1.0's routed netlist, and runs ``flow/scripts/eco_top.tcl`` on release 1.0's
-routed database. These records are of the stage as it first ran, on a build of
-release 1.0 made from commit 31ac92a in an empty build folder. The sign-off of
-``tieq_top_eco`` was run only in part (``--only``), and the bench, coverage,
-mutants, gate-level simulation, DRC, LVS and IR checks of it were not run.
+routed database. The runs were made on a build of release 1.0 made from
+commit 31ac92a in an empty build folder. Runs eco-1 to eco-6 are the stage as
+it first ran, eco-7 and eco-8 the stage with its own placement of the new
+gates (commit d1f9fef).
 
 Netlist changes
 ===============
@@ -22,12 +22,31 @@ synthesis with the same function (each proved by a SAT query), and 17
 changed: the AHB slave's ``error_first``, ``hresp``, ``waiting``,
 ``hrdata[8]`` and ``hrdata[9]``, ``u_ctrl.rdata[7:0]``, and the four
 partitions' ``cfg_adapt_en``. The change adds eight registers and 53 logic
-cells, reuses 27 nets of the routed layout, and leaves four old cells dead.
-The old synthesized netlist with the changes made was proved equal to the new
-synthesis by the equivalence checker, with registers free and with registers
-paired (``make eco-diff``); a change file with one multiplexer's inputs
-swapped fails that check, and an unknown cell stops the derivation
-(``make eco-diff-selftest``).
+cells and reuses 27 nets of the routed layout.
+
+A net of the routed layout is reused for its function in release 1.0's
+routed netlist, not for its name (commit 1b975f5). Registers, ports and
+partition and memory pins are matched by name, and ``scan_en`` is held at 0.
+Of the 4,974 nets that keep their synthesized name and driver, 2,686 have the
+same cone in the routed netlist and 2,261 were proved equal there. The other
+27 carry the complement of their namesake, because repair put an inverter in
+front of the driver and changed the driver's function. Each of them is
+replaced by a routed net of the right function, so the fix adds no cell.
+``_01228_``, for example, gives way to ``net2170``, which carries
+``u_ctrl.rdata[9]`` inverted as the new ``hrdata[9]`` cone needs. Ten routed
+cells become dead (``_06366_`` to ``_06369_`` and six repair inverters that
+fed only them).
+
+The routed netlist with the changes made is proved equal to the patched
+synthesis at all 5,921 endpoints, with registers paired by name and
+``scan_en`` held at 0. The proof covers every register's next state, reset
+and clock source, every partition and memory input except the partitions'
+12 scan inputs, and every output except the 16 scan outputs. ``make
+eco-diff`` runs the derivation and this proof and fails when either fails.
+The change file of run eco-2, which reused nets by name, fails the proof at
+``u_ahb_slave.hrdata[9]``. ``make eco-diff-selftest`` shows that the proof
+refuses a change file with one multiplexer's inputs swapped and one with an
+inverter made a buffer, and that an unknown cell stops the derivation.
 
 Stage runs
 ==========
@@ -86,49 +105,80 @@ Stage runs
        with 936 cells added, which the frozen placement forbids. Rejected:
        the committed stage holds start cells through the repair, as in
        eco-5.
-     - Open: the misses need a fix that keeps start cells in place (sizing
-       only where the row has room, or new buffers alone on the crossing and
-       the partition-0 enable), judged at the stage's own timing first.
+     - The netlist step had put the mask's decode and write muxes up to
+       1.1 mm from their registers and the read-back muxes 170 um from theirs.
+       The stage places each new gate itself (eco-7).
+   * - try-1
+     - Each new gate at the mean of its nets' other pins (30 rounds, start
+       cells, registers and pins fixed), then legalized with every start cell
+       locked. Sign-off (``--only frozen,slack,clocks,electrical``): all
+       pass, setup +0.382 ns, hold +0.119 ns; 369 cells added. Still on the
+       change file that reused ``_01228_`` by name.
+     - The derivation's fix for ``hrdata[9]`` (commit 1b975f5).
+   * - eco-7, eco-8
+     - The same placement on the fixed change file. Sign-off (``--only
+       frozen,slack,clocks,electrical,equiv,routing,antenna``, eco-7): all
+       seven pass, setup +0.547 ns, hold +0.119 ns. eco-8 is the same stage
+       after its router commands moved into procedures, and gave the same
+       layout to the cell (423 added, 5 removed).
+     - Kept (commit d1f9fef).
+   * - try-A, try-B
+     - Two tries at fewer added cells on eco-7's placement: hold repair
+       without its padding of narrow ends (try-A: 351 cells added, setup
+       +0.15 ns in the stage's timing), and repair held to the nets the
+       change touched (try-B: 73 cells added, setup -1.82 ns, since the
+       crossing's start nets then get no buffers). A clamp of the new gates
+       out of the hub's macro channel had no effect, because the legalizer
+       finds no free row nearer than that channel.
+     - Not kept: try-A gains only unneeded cells, try-B misses setup.
 
-Figures of eco-2 and eco-3, from ``build/eco/backend/reports/eco.rpt`` and
-``eco.log``:
+Figures of eco-8
+================
+
+From ``build/eco/backend/reports/eco.rpt`` and the sign-off run of eco-7,
+whose layout is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cells added (the change, scan and clock cells, diodes, repair)
-     - 482, of which 61 from the change, 1 clock buffer, 4 diodes, 81 hold
-       buffers and the rest repair buffers on the long wires of the far-placed
-       registers
-   * - Cells removed, moved
-     - 4 (``_06366_``, ``_06367_``, ``_06369_``, ``rebuffer6456``), 0
-   * - Global route overflow
-     - 0 in the incremental session before the edit, 14 on 14 edges after it
-       (release 1.0's own last global route reported 37); the ECO adds
-       overflow, which is open
+   * - Cells added (stage's count)
+     - 423: 8 registers and 53 gates of the change, 1 clock
+       buffer, 4 diodes at re-driven partition pins, 267 repair buffers and
+       inverters (mostly on the held AHB registers' crossing in the hub), 73
+       hold buffers, 7 tie cells that repair split and 10 slew buffers
+   * - Cells removed, resized, moved (stage's count)
+     - 5 (``_06366_``, ``_06367_``, ``_06368_``, ``rebuffer2169``,
+       ``rebuffer6456``), 0, 0
+   * - Sign-off's frozen figures (eco-7)
+     - cells added 419, removed 12, resized 0, moved 0, nets rerouted 1,023
+   * - Scan
+     - the eight mask flops follow ``u_profile_bank.write_word[163]`` in
+       chain 14, which grows from 556 to 564 flops (limit 1,500)
+   * - Clock nets touched
+     - ``clknet_29_9__f_clk_smp``: fanout 7 of 8, slew 0.132 ns and arrival
+       2.904 ns at each leaf buffer; ``eco_clknet_leaf_clk_smp`` (new):
+       fanout 8 of 8, slew 0.091 ns, arrival 3.141 to 3.142 ns at the mask
+       flops (the stage's timing, slow corner)
+   * - Global route of the edit session
+     - 0 on 0 edges for the start layout, 4 tracks on 4 edges (each with
+       free tracks) right after the edit, 0 on 0 edges for the final layout
+       (``make eco-overflow`` compares the first and the last, and its
+       selftest fails on the second)
+   * - Global route from scratch, all wires removed (``make
+       eco-overflow-scratch``)
+     - release 1.0: 31 tracks on 26 gcells; eco-8: 59 on 50. The same route
+       of try-A gave 41 on 37 and of try-B, which adds the fewest cells, 58
+       on 52, all in the channel between the bank's macro rows where
+       release 1.0's own global route left 37. This route moves by tens of
+       tracks with any change of the netlist, so no verdict is drawn from
+       it, but by it the ECO does add overflow in that channel.
+   * - Partition enables at the slow corner (project's extraction)
+     - slack 0.745, 1.453, 1.040 and 1.448 ns at ``u_part0`` to
+       ``u_part3`` ``cfg_adapt_en``
    * - Detailed route
-     - 0 violations
-   * - Sign-off (``--only frozen,slack,clocks,electrical,routing,antenna``,
-       eco-2)
-     - slack PASS (setup +0.552 ns, hold +0.110 ns), routing PASS, antenna
-       PASS; frozen, clocks and electrical failed as above
-   * - Sign-off (``--only equiv,crossings``, eco-2)
-     - crossings PASS; equiv FAIL: the next state of
-       ``u_ahb_slave.hrdata[9]`` differs from the patched synthesis
-
-The ``hrdata[9]`` miss comes from the change file, not from the stage. The
-change reuses the routed net ``_01228_`` as the synthesized netlist's
-``_01228_``, which is ``u_ctrl.rdata[9]`` inverted. In the routed netlist
-the same cell ``_06818_`` still drives that net, but repair has put an
-inverter (``rebuffer2170``) in front of it, so the routed ``_01228_``
-carries ``rdata[9]`` itself, and the new ``hrdata[9]`` cone loads the
-inverse of the read data. The derivation checks that a reused net keeps its
-driver, and not the function of the driver's inputs in the routed netlist.
-The fix is to judge every reused net by its function in the routed netlist
-(or to prove the changed routed netlist against the patched synthesis before
-the stage takes it on); it is open.
+     - 0 violations after the repair's last route
 
 Bench run of the change
 =======================
