@@ -137,8 +137,9 @@ Release 1.1: held phases
 The ADAPT_MASK change (see the specification, Held phases) was reviewed as an
 architecture change before its patch was written, by working cases through
 the requirements, the specification and the change. Cases C1 to C8 come from
-that review, C9 to C11 from the review of the ECO plan. Runs marked "open"
-had not been made when this table was last written.
+that review, C9 to C11 from the review of the ECO plan. Sign-off run
+whole-1 is the whole sign-off of ``tieq_top_eco`` on the layout of ECO run
+eco-8, in which every check but the run record passed (runs/eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +156,22 @@ had not been made when this table was last written.
      - none (holds)
      - The partition samples the per-partition enable with the hit, as it
        sampled ADAPT_EN.
-     - bench ``adapt_mask`` (hits at T-2 step, hits at T-1 do not), open
+     - bench ``adapt_mask`` (hits at T-2 step, hits at T-1 do not), in the
+       bench and gatesim checks of sign-off run whole-1 (passed)
    * - C2
      - The specification said a mask write is taken at once while a
        coefficient read runs, but a request made after an AHB reset waits
        until the read ends.
      - low
      - Specification and interface rows corrected.
-     - bench ``adapt_mask``, open
+     - bench ``adapt_mask``, sign-off run whole-1 (passed)
    * - C3
      - A write taken just before rst_smp_n falls may end with OKAY, not
        ERROR, and the mask then reads 0.
      - low
      - Specification states both outcomes and the mask value.
      - bench ``adapt_mask`` (reset alone, access in the first cycle after),
-       open
+       sign-off run whole-1 (passed)
    * - C4
      - Two gates (select and AND) after the phase register, placed at the
        hub's far side, use about 3.4 ns of the 3.5 ns input budget to
@@ -177,48 +179,56 @@ had not been made when this table was last written.
      - medium
      - The enables are formed from registers ahead of the select, so the
        phase register sees one gate; the ECO reports the four paths.
-     - ECO run eco-4: ``u_part0/cfg_adapt_en`` misses by 0.29 ns in the
-       stage's timing, the other three meet; open
+     - ECO run eco-4 missed by 0.29 ns on ``u_part0/cfg_adapt_en``, with
+       the select 1.1 mm off its pins. On eco-8, with each new gate at the
+       mean of its pins, the four paths meet with 0.745 to 1.453 ns at the
+       slow corner, and sign-off run whole-1 passes slack
    * - C5
      - "Mask at 0 behaves as release 1.0" is false in ``shift``: the eight
        new flops lengthen the top's chains.
      - medium
      - Claim limited to ``func``; the new flops are stitched into the
        nearest chain of their clock.
-     - constrained equivalence proof and scan shift of the ECO'd top, open
+     - ``make equiv-eco-constrained`` and ``make eco-scan-shift`` on eco-8
+       (both passed; chain 14 holds 564 flops)
    * - C6
      - A decode keyed on ``hold_addr[2:0]`` aliases 0x0020 with ID/CTRL, and a
        wider AHB decode would serve 0x0024 to 0x003C as aliases of CTRL.
      - medium (trap)
      - Word 8 is decoded on all twelve address bits on both sides.
-     - bench ``adapt_mask`` (0x0024 to 0x003C still ERROR), open
+     - bench ``adapt_mask`` (0x0024 to 0x003C still ERROR), sign-off run
+       whole-1 (passed)
    * - C7
      - The old ``adapt_en`` repeaters would be left driving nothing.
      - low
      - The ECO removes cells that no longer serve and lists them.
-     - frozen check of ``tieq_top_eco`` on run eco-4 (passed, four removed
-       cells listed)
+     - frozen check of ``tieq_top_eco`` in sign-off run whole-1 (passed,
+       five removed cells listed)
    * - C8
      - The mask's write and read-back cross no new boundary: the eight flops
        load held write data under the qualified request, as CTRL does.
      - none (holds)
      - No new crossing.
-     - crossings check of ``tieq_top_eco`` on run eco-2 (passed)
+     - crossings check of ``tieq_top_eco`` in sign-off run whole-1
+       (passed)
    * - C9
      - The ``[frozen]`` table as first planned failed on removed start cells
        and on a fill exception that matches nothing.
      - medium
      - The ``except`` list is written by the ECO stage from what it removed
        or rewired; fill is not listed.
-     - frozen check of ``tieq_top_eco`` on run eco-4 (passed with the
-       stage's 13 exceptions, no start cell moved)
+     - frozen check of ``tieq_top_eco`` in sign-off run whole-1 (passed
+       with the stage's 14 exceptions, no start cell moved)
    * - C10
      - Release 1.0 answers 0x0020 with ERROR, so "equal but on the ID read"
        is false.
      - medium
      - The equivalence proof excludes transfers to ID and 0x0020 and holds
        the mask at 0.
-     - constrained equivalence proof, open
+     - ``make equiv-eco-constrained`` on eco-8 (passed). The proof ties the
+       mask registers to 0; that the mask stays 0 without a write to word 8
+       rests on its one write decode and on ``make equiv-eco``, not on the
+       checker
    * - C11
      - The top's clock leaves hold 8 sinks, the kit's fanout limit, so a new
        register on the nearest leaf breaks the electrical check.
@@ -226,5 +236,6 @@ had not been made when this table was last written.
      - A new flop goes on a leaf with fanout to spare within a stated reach,
        or on a new leaf buffer from a parent with room.
      - ECO clock-net report; electrical and clocks checks of
-       ``tieq_top_eco`` on run eco-4 (passed, all eight on one new leaf
-       buffer); run eco-3 failed the slew limit with the registers spread
+       ``tieq_top_eco`` in sign-off run whole-1 (passed, all eight on one
+       new leaf buffer); run eco-3 failed the slew limit with the registers
+       spread

@@ -430,3 +430,92 @@ levels on the layouts of runs be-23 and tb-12.
    * - Partition database
      - The source of the partition's other views.
      - Read back after it is copied.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed top with one register added by a
+functional ECO. The partition, the outline, the pins, the supplies and the
+clocks stay as they were, and the sections above still hold unless this one
+says otherwise. ``make handoff-eco`` collects the views into
+``build/handoff11/`` with the same files and names as release 1.0's hand-off,
+plus the shift-mode timing models. The figures below are from the ECO's run
+eco-8 and the sign-off run of its layout.
+
+Registers
+---------
+
+ADAPT_MASK at 0x0020 is new. It is a sample-domain register, reset to 0 by
+``rst_smp_n`` and left alone by ``hresetn``. Setting bit p holds the taps of
+phase p, while the other phases go on adapting and MSE[p] keeps updating.
+Bits 31 to 8 read 0. ID reads version 2 (0x5445_02nn), so firmware can tell
+the two releases apart. With ADAPT_MASK at 0 the block behaves in the
+functional mode as release 1.0 did, except that 0x0020 is served where
+release 1.0 answered it with ERROR. The register is described in the
+Havel-TIEQ interface description (Registers), and its timing against hits in
+flight in the specification (Held phases).
+
+Pins and abstract
+-----------------
+
+Nothing changes at the pins. ``make lef-pins-compare`` holds the abstract of
+release 1.1 to release 1.0's and finds the same outline, the same 318 pins
+with the same directions and uses, and the same shapes on Metal3, Metal4 and
+TopMetal2. Only the antenna figures of 11 pins differ, because the ECO
+rerouted their nets, so the chip's antenna check must read the new abstract.
+A chip floorplan made for release 1.0 needs no other change.
+
+Scan
+----
+
+The eight mask registers are scan flops in the chain of ``scan_in[14]``,
+which grows from 556 to 564 flops. The other chains keep their lengths, and
+the test program must take the new length of chain 14.
+
+Timing views
+------------
+
+The functional models of release 1.1 are written as release 1.0's were and
+replace them. At the port budgets the slow models give these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.0 setup / hold (ns)
+     - Release 1.1 setup / hold (ns)
+   * - Lanes
+     - 2.604 / 0.645
+     - 2.603 / 0.648
+   * - Reference
+     - 2.077 / 0.670
+     - 2.073 / 0.672
+   * - Output
+     - 1.708 / 0.841
+     - 1.712 / 0.884
+   * - AHB-Lite inputs
+     - 3.384 / 0.399
+     - 1.398 / 0.399
+   * - AHB-Lite outputs
+     - 4.666 / 0.563
+     - 3.976 / 0.576
+
+The AHB-Lite side loses setup margin at the slow corner (2.0 ns at its
+inputs and 0.7 ns at its outputs), because the change rebuilt the read data
+bits 8 and 9 and the response logic of the AHB slave and repair buffered
+their wires. The typical and fast corners keep at least 3.2 and 4.2 ns at
+the inputs. The slow model's minimum period for ``clk_smp`` is 6.132 ns
+(release 1.0: 6.125 ns).
+
+Release 1.1 also hands over a timing model of the scan shift mode at each
+corner (``tieq_top_shift_slow.lib``, ``_typ.lib`` and ``_fast.lib``), which
+release 1.0 left out. It times shift as the block's constraints do, at
+25 MHz on both clocks with ``scan_en``, ``test_mode`` and ``rst_smp_n`` held
+at 1 and 10 ns outside every port. It holds setup and hold at every input
+against ``clk_smp`` or ``hclk`` (``scan_in[15]`` and the AHB-Lite inputs
+against ``hclk``), clock-to-output arcs at every output, ``scan_out``
+included, and the clocks' insertion delay. ``scan_en``, ``test_mode`` and
+``rst_smp_n`` have no arcs in it, so the chip must hold them at 1 for the
+whole of shift. ``make model-compare-shift`` compares these models with the
+block timed in shift, as ``make model-compare`` does for the functional
+ones, and bounds each difference over 50 ps with a written cause.
