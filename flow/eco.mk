@@ -200,3 +200,15 @@ eco-drc-extra:
 	sed -e '/^\[decks\]/,/^extra_rules/d' signoff/tieq_top_eco.toml > $(ECO_DRC_EXTRA)/tieq_top_eco.toml
 	! grep -q extra_rules $(ECO_DRC_EXTRA)/tieq_top_eco.toml
 	signoff run $(ECO_DRC_EXTRA)/tieq_top_eco.toml --only drc -j 4 --out $(ECO_DRC_EXTRA)/out
+
+# The hub of the ECO'd top with the added cells marked; runs/tieq_top_eco_hub.png
+# is a copy of this picture
+ECO_PICTURE = build/pictures/tieq_top_eco_hub.png
+$(ECO_PICTURE): $(ECO_BACKEND)/eco.done $(ECO_START)/tieq_top.def
+	mkdir -p $(@D)
+	$(PYTHON) flow/scripts/eco_picture.py --gds $(ECO_VIEWS)/final.gds \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --start-def $(ECO_START)/tieq_top.def \
+	  --final-def $(ECO_VIEWS)/final.def --window 2380 0 3560 1160.46 --show 1 1000 --width 1000 --output $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
