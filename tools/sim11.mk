@@ -111,3 +111,13 @@ eco-scan-shift-selftest: eco-scan-shift $(TOP_BACKEND)/final.done
 	! cmp -s $(ECO_SCAN_STALE)/chains.svh $(ECO_SIM)/scan_top/chains.svh
 	$(call sim_fail,scan_stale,$(call eco_scan_files,$(ECO_ROUTED_TOP)),tieq_top_scan_tb,$(call eco_scan_options,$(ECO_SCAN_STALE)),tieq_top)
 	grep -q '^ERROR: .*pattern found after [0-9]* edges' $(ECO_SCAN_STALE)/sim.log
+
+# Resets from a random start on the patched sources, with adapt_mask after
+# each power-on order as well
+ECO_RESET_RANDOM_CASES = $(RESET_RANDOM_CASES) smp:adapt_mask ahb:adapt_mask both:adapt_mask
+.PHONY: eco-reset-random
+eco-reset-random: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory reset-random SIM_BUILD=$(ECO_SIM) RESET_RANDOM_BUILD=$(ECO_SIM)/reset_random \
+	  'RESET_RANDOM_RTL=$(ECO_SIM_RTL)' 'RESET_RANDOM_CASES=$(ECO_RESET_RANDOM_CASES)' \
+	  'RESET_RANDOM_BENCH=$(ECO_SRC)/model/tieq_model.sv $(ECO_SRC)/tb/tieq_tb.sv tests/reset_random/tieq_reset_check.sv' \
+	  'RESET_RANDOM_OPTIONS=-I$(ECO_SRC)/tb $(filter-out -Itb,$(RESET_RANDOM_OPTIONS))'
