@@ -65,7 +65,6 @@
       "+test=relock",
       "+test=latency",
       "+test=loads",
-      "+test=phases",
       "+test=rounding",
       "+test=monitor",
       "+test=reset_ahb +seed=2",

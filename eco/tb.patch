@@ -1,7 +1,16 @@
 diff -ru a/tb/tieq_tb.sv b/tb/tieq_tb.sv
---- a/tb/tieq_tb.sv	2026-12-24 15:52:02.799600033 +0000
-+++ b/tb/tieq_tb.sv	2026-12-24 15:53:50.441171556 +0000
-@@ -877,6 +877,7 @@
+--- a/tb/tieq_tb.sv	2026-12-24 17:04:24.690824545 +0000
++++ b/tb/tieq_tb.sv	2026-12-24 17:04:31.373980901 +0000
+@@ -872,11 +872,15 @@
+       "reset_smp": test_reset_smp();
+       "reset_ahb": test_reset_ahb();
+       "relock":    test_relock();
+-      "latency":   test_latency();
++      "latency": begin
++        test_latency();
++        test_phases();
++      end
+       "loads":     test_loads();
        "phases":    test_phases();
        "rounding":  test_rounding();
        "monitor":   test_monitor();
@@ -10,8 +19,8 @@ diff -ru a/tb/tieq_tb.sv b/tb/tieq_tb.sv
        "test_mode": smp_reset_test_mode();
        "first_transfer": first_after_ahb_reset();
 diff -ru a/tb/tieq_tb_tests.svh b/tb/tieq_tb_tests.svh
---- a/tb/tieq_tb_tests.svh	2026-12-24 15:52:02.799922960 +0000
-+++ b/tb/tieq_tb_tests.svh	2026-12-24 15:53:50.441267027 +0000
+--- a/tb/tieq_tb_tests.svh	2026-12-24 17:04:24.690933549 +0000
++++ b/tb/tieq_tb_tests.svh	2026-12-24 18:01:48.446626521 +0000
 @@ -149,7 +149,7 @@
  
      group("error responses");
@@ -39,7 +48,7 @@ diff -ru a/tb/tieq_tb_tests.svh b/tb/tieq_tb_tests.svh
      end
    endtask
  
-@@ -1007,3 +1007,309 @@
+@@ -1007,3 +1007,311 @@
      for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
      check_status();
    endtask
@@ -188,8 +197,11 @@ diff -ru a/tb/tieq_tb_tests.svh b/tb/tieq_tb_tests.svh
 +    for (int p = 0; p < 8; p++) run_held(~8'(1 << p), (p + 3) % 8, 240, taps, $sformatf("all but phase %0d held", p));
 +    for (int p = 0; p < 8; p++) rd_check(14'h40 + 14'(4 * p));
 +
++    // Clear HOLD_SKIPS outside any hold, because in a hold a hit is skipped
++    // in nearly every cycle, and a skip in cycle T-1 races the clear
 +    group("adapt_mask with ADAPT_EN");
 +    wr(14'h04, ctrl_word(0, 0, 6, 3));
++    wr(14'h14, 32'h0);
 +    wr(14'h20, 32'h0000_000F);
 +    cycles(240);
 +    wr(14'h04, ctrl_word(0, 1, 6, 3));
@@ -199,7 +211,6 @@ diff -ru a/tb/tieq_tb_tests.svh b/tb/tieq_tb_tests.svh
 +    run_held(8'h0F, 1, 240, taps, "ADAPT_EN 1");
 +
 +    group("adapt_mask in a hold");
-+    wr(14'h14, 32'h0);
 +    wr(14'h20, 32'h0000_0000);
 +    rd_expect(14'h20, 32'h0, "ADAPT_MASK written under CTRL.HOLD");
 +    cycles(150);
