@@ -3,7 +3,7 @@
 
 # Own checks on the ECO'd design, in order: the model comparisons read the
 # whole sign-off run's parasitics, so signoff11 runs them after it
-ECO_OWN_CHECKS = eco-frozen eco-diff-selftest eco-overflow eco-overflow-selftest \
+ECO_OWN_CHECKS = eco-frozen eco-diff-selftest eco-overflow eco-overflow-selftest eco-reset-random \
   handoff-eco lef-pins-compare lef-pins-compare-selftest \
   model-compare-eco model-compare-eco-selftest model-compare-shift model-compare-shift-selftest \
   eco-check-withdrawn eco-reset-x eco-reset-x-selftest eco-scan-shift eco-scan-shift-selftest \

@@ -184,16 +184,76 @@ Bench run of the change
 =======================
 
 The model patch and the bench run ``adapt_mask`` (``eco/model.patch``,
-``eco/tb.patch``) were run in a scratch tree built as make builds
-``build/eco/src``, with the sign-off's bench (``--only bench``): all 13 runs
-pass, 17 of 17 items, with the figures unchanged (1 vector per cycle, loop 8,
-load 3, first transfer after ``hresetn`` 8). ``adapt_mask`` simulates about
-83,400 clk_smp cycles in about 1 s. It fails on release 1.0's RTL (309
-errors) and on five faulty copies of the patched RTL: mask bit off by one,
-mask ignored, mask not cleared by ``rst_smp_n``, upper bits read as ones, and
-the mask one cycle late (2,918 errors, all in the hits-in-flight section).
+``eco/tb.patch``) run on the patched sources that ``make eco-src`` writes.
+Sign-off allows twelve bench runs, so the ECO's design file runs ``phases``
+inside ``latency``, and ``adapt_mask`` takes its place. Every REF_PHASE group
+makes the same checks there as alone. With ``signoff run
+signoff/tieq_top_eco.toml --only bench,coverage,mutants -j 4`` the twelve
+runs pass (16 of 16 items), with release 1.0's figures: 1 vector per cycle,
+loop 8, load 3, and the first transfer after ``hresetn`` at 8. ``adapt_mask``
+simulates about 83,000 clk_smp cycles. Coverage reached 99.7% of lines and
+99.2% of branches, and the mutants were caught 27 of 30 and 19 of 20 (see
+the top-level mutants record, section Release 1.1).
 
-Open: the sign-off's design check allows at most 12 bench runs, and
-``designs/tieq_top_eco.json`` lists 13, so the design check of
-``tieq_top_eco`` fails until one run is folded into another. The random-start
-reset runs were not made on the patched sources.
+``adapt_mask`` fails in the simulator on release 1.0's RTL (307 errors, the first at the ID
+read) and on five faulty copies of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Errors
+   * - mask bit off by one (phase 2q+2 for 2q+1)
+     - 70,181
+   * - mask ignored
+     - 70,238
+   * - mask not cleared by ``rst_smp_n``
+     - 3,079
+   * - upper bits of ADAPT_MASK read as ones
+     - 104
+   * - mask one cycle late
+     - 2,918, all in the hits-in-flight section
+
+The random-start reset runs (``make reset-random``, release 1.0's three
+cases for seeds 1 to 4) pass on the patched sources, 12 of 12, with the
+same figures as release 1.0. The make variables ``RESET_RANDOM_RTL``,
+``RESET_RANDOM_BENCH`` and ``RESET_RANDOM_OPTIONS`` were set on the command
+line to the files and include folder under ``build/eco/src``.
+
+We also ran ``adapt_mask`` from a random start, with each of the three
+power-on orders for seeds 1 to 4. At first 11 of the 12 runs failed, each
+with one HOLD_SKIPS read one count above the model:
+
+.. code-block:: text
+
+   MISMATCH 404447918 ns cycle 60673: 0x0014 read 0x000000fe, model 0x000000fd (T 60666)
+   CHECK adapt_mask in a hold         149 checks, 1 errors
+
+The run cleared HOLD_SKIPS while CTRL.HOLD was in force. A hold skips a hit
+in eight of every nine cycles, so one is nearly always skipped in cycle T-1
+of the clear. The RTL counts that skip after the clear (its counters load
+the event bit on a clear), and the model drops it. The interface
+description does not say which is right. Release 1.0's runs clear a counter
+only while its event cannot occur, and the sign-off run of ``adapt_mask``
+passed only because cycle T-1 of its clear fell in the frame's gap. The run
+now clears HOLD_SKIPS before the hold, and all 12 random-start runs of
+``adapt_mask`` pass, as does the run in the sign-off's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Random-start runs
+     - Before
+     - After
+   * - ``reset_smp``, ``reset_ahb``, ``reset_both``, seeds 1 to 4
+     - 12 of 12
+     - 12 of 12
+   * - ``adapt_mask`` after each power-on order, seeds 1 to 4
+     - 1 of 12
+     - 12 of 12
+
+``make eco-reset-random`` runs release 1.0's three cases and ``adapt_mask``
+after each power-on order, for seeds 1 to 4, on the patched sources: 24 of
+24 passed. The bench on the ECO'd netlist ran in the gatesim check of
+sign-off run whole-1 (passed). Not run: the partition's mutant draw (the
+partition is unchanged) and further seeds of the reset runs.

@@ -358,3 +358,83 @@ draws above) survive. A test of it would have to write the history from
 outside the ports, which the testbench does not do. Coverage agrees: the
 skip arm of the return kind (``rtl/tieq_lms.sv:325``) is one of the two
 branches that no run reaches.
+
+Release 1.1
+===========
+
+Release 1.1 adds ADAPT_MASK (see the specification, Held phases) and the
+bench run ``adapt_mask``. Sign-off still allows twelve runs, so in the ECO's
+design file ``phases`` no longer runs alone: ``latency`` runs it after its own
+groups. Both runs work on REF_CFG, and each of the eight REF_PHASE groups
+makes the same 27 checks inside ``latency`` as it did alone. ``+test=phases``
+still runs the group by itself. Release 1.0's design file keeps its twelve
+runs.
+
+The checks ran on the patched sources that ``make eco-src`` writes under
+``build/eco/src``, with the ECO's configuration:
+``signoff run signoff/tieq_top_eco.toml --only bench,coverage,mutants -j 4``,
+and ``--only coverage,mutants`` with ``--seed 2`` and with ``--seed 3``. The
+bench passed all twelve runs (16 of 16 items), and coverage reached 99.7% of lines
+(716 of 718) and 99.2% of branches (258 of 260). The two points not reached
+are those of release 1.0 (``tieq_ref_sched.sv:91`` and the skip arm at
+``tieq_lms.sv:325``), so every line and branch of the change is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, caught
+     - Control logic, caught
+     - Survivors
+   * - fixed
+     - 27 of 30
+     - 19 of 20
+     - 7, 22, 27, 101
+   * - seed 2
+     - 29 of 30
+     - 19 of 20
+     - 30, 90
+   * - seed 3
+     - 28 of 30
+     - 17 of 20
+     - 16, 23, 99, 104, 109
+
+The fixed draw is release 1.0's to the mutant, because the draw follows each
+expression's own text and none of the new lines was drawn. Its four
+survivors are the ones judged equivalent above, and each argument still
+holds: the change touches none of the window, the scheduler, the history or
+the bank's coefficient read, and an ADAPT_MASK access loads ``hold_addr``
+under the same handshake rules as any register access. In the seed-2 draw,
+mutant 30 is the lost reset of ``ret_valid`` in ``u_part2`` (mutant 29 of
+release 1.0's seed-2 draw) and mutant 90 is the epoch compare of
+``u_part3``, both with the arguments above.
+
+The seed-3 draw is close to release 1.0's. Mutants 23 and 104 are the
+window tag compare of ``u_part0`` and ``u_part1`` stuck true (23 and 103
+there), 99 is the lost reset of ``sample_write_enable`` in ``u_part2`` (98
+there), and 109 clears MISMATCH_SKIPS on any register write (108 there). All
+four keep the judgements above. MISMATCH_SKIPS still reads 0 in every run:
+the twelve runs read it 114 times, ``adapt_mask`` twice. Mutant 16 holds the engine clock gate of
+``u_part0``'s LMS open. The same change in ``u_part1`` was proved equivalent
+in the fixed draw (mutant 12), and the proof of this one did not finish in
+its time while other jobs loaded the machine. We judge it equivalent: the
+gate's enable is the OR of every stage flag of the engine and of
+``hit_valid`` and ``load_valid``, so in a cycle that it would gate the flags
+load the zeros they already hold. Every data register of a stage is loaded
+together with its flag and read only while that flag is set, so the values
+it takes while idle are never used. Three mutants of this draw (11, 14, 110) hang
+a run and count as caught.
+
+Each of the two seeded draws put one mutant into the new logic, and both are
+caught. In the seed-2 draw, number 18 sticks the mask's write decode true
+(``tieq_ctrl.sv:241``), so that every register write also writes
+ADAPT_MASK, and ``relock`` fails because the mask then holds phases whose
+taps the model steps. In the seed-3 draw, number 91 inverts
+``take_register`` in the mask's write enable, and ``adapt_mask`` fails. The
+five faulty copies of the patched RTL in the ECO record each still fail
+``adapt_mask`` with the final testbench.
+
+No survivor needed a new test. The partition's draw was not run again for
+release 1.1, since the partition is unchanged and its own configuration runs
+release 1.0's bench. In a second run of the fixed draw, mutant 12 was set
+aside by the sign-off's rule instead of proved, with the same figures.
