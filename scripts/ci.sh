@@ -67,6 +67,21 @@ step place_top make place-top
 step route_estimate_top make route-estimate-top
 step route_top make final-top
 signoff_step routed_top signoff/tieq_top.toml --only routing,antenna,slack,clocks,electrical
+
+# Release 1.1's ECO on the routed top, beside the top's other checks. Its
+# make calls leave release 1.0's stages alone, which the main line remakes.
+eco_steps() {
+  local frozen_stages=(-o build/backend/tieq_top/final.done -o build/backend/tieq_part/views.done
+    -o build/synth/tieq_top/synth.v -o build/macros/macros.mk)
+  step eco_top make eco-top "${frozen_stages[@]}"
+  step eco_frozen_table make eco-frozen "${frozen_stages[@]}"
+  step eco_overflow make eco-overflow "${frozen_stages[@]}"
+  signoff_step frozen_eco signoff/tieq_top_eco.toml --only frozen,goals
+  step equiv_eco make equiv-eco "${frozen_stages[@]}"
+  echo "$passed $failed $listed ${failures[*]:-}" > build/ci/eco.counts
+}
+( passed=0 failed=0 listed=0 failures=(); eco_steps ) > build/ci/eco.out 2>&1 &
+eco_pid=$!
 step flat_timing make flat-timing
 step flat_timing_selftest make flat-timing-selftest
 step flat_clocks_selftest make flat-clocks-selftest
@@ -104,6 +119,21 @@ step equiv_part make equiv-part
 step equiv_top make equiv-top
 step equiv_part_routed make equiv-part EQUIV_NETLIST_PART=build/backend/tieq_part/views/final.v
 step equiv_top_routed make equiv-top EQUIV_NETLIST_TOP=build/backend/tieq_top/views/final.v
+
+# The ECO's steps, once they end
+wait "$eco_pid"
+cat build/ci/eco.out
+if read -r eco_passed eco_failed eco_listed eco_failures < build/ci/eco.counts; then
+  passed=$((passed + eco_passed))
+  failed=$((failed + eco_failed))
+  listed=$((listed + eco_listed))
+  if [ -n "$eco_failures" ]; then
+    failures+=($eco_failures)
+  fi
+else
+  failed=$((failed + 1))
+  failures+=(eco_steps)
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then
