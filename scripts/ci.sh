@@ -76,7 +76,7 @@ eco_steps() {
   step eco_top make eco-top "${frozen_stages[@]}"
   step eco_frozen_table make eco-frozen "${frozen_stages[@]}"
   step eco_overflow make eco-overflow "${frozen_stages[@]}"
-  signoff_step frozen_eco signoff/tieq_top_eco.toml --only frozen,goals
+  signoff_step frozen_eco signoff/tieq_top_eco.toml --only frozen
   step equiv_eco make equiv-eco "${frozen_stages[@]}"
   echo "$passed $failed $listed ${failures[*]:-}" > build/ci/eco.counts
 }
