@@ -32,3 +32,20 @@ tieq_top,setup_slack_ns,0.553764
 tieq_top,synth_cells,7361
 tieq_top,timed_endpoints,11511
 tieq_top,wire_length_um,3.63485e+06
+tieq_top_eco,bench_adapt_loop_cycles,8
+tieq_top_eco,bench_first_transfer_after_hresetn_cycles,8
+tieq_top_eco,bench_profile_load_cycles,3
+tieq_top_eco,bench_vectors_per_cycle,1
+tieq_top_eco,cell_area_um2,233931
+tieq_top_eco,core_area_um2,6.67889e+06
+tieq_top_eco,die_area_um2,6.73382e+06
+tieq_top_eco,excepted_endpoints,4226
+tieq_top_eco,exceptions,11
+tieq_top_eco,hold_slack_ns,0.118928
+tieq_top_eco,max_delays_ns,6.666
+tieq_top_eco,period_ns,6.666
+tieq_top_eco,power_mw,171.748
+tieq_top_eco,setup_slack_ns,0.547089
+tieq_top_eco,synth_cells,7428
+tieq_top_eco,timed_endpoints,11551
+tieq_top_eco,wire_length_um,3.6841e+06
