@@ -257,3 +257,31 @@ after each power-on order, for seeds 1 to 4, on the patched sources: 24 of
 24 passed. The bench on the ECO'd netlist ran in the gatesim check of
 sign-off run whole-1 (passed). Not run: the partition's mutant draw (the
 partition is unchanged) and further seeds of the reset runs.
+
+DRC with the kit's extra rules
+==============================
+
+``make eco-drc-extra`` ran the kit's decks with the extra rules on the GDS of
+run eco-8, which did not change while it ran (17:34 to 20:45 UTC, four
+cores). The sign-off ended it with ``klayout had not finished after 180
+minutes`` on deck 4, so it gave no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+   * - Front end, wells, extra decks 1, 2, 3 and 5
+     - 0
+   * - Back end
+     - 8 (M2.a 4, M2.b 4), at partition coordinates (80.74, 887.19) in each
+       partition copy, the same Metal2 patch on ``part_id[0]`` that release
+       1.0's run shows (runs/layout_checks.rst), inside the partitions that
+       the top's check takes as black boxes
+   * - Extra deck 0 (wells, active and their fill) and deck 4 (latch-up)
+     - not ended after 180 minutes each, on one core each
+
+So on the ECO'd layout, as on release 1.0's, decks 0 and 4 need more than
+the three hours that the sign-off's patience gives them, and more than a
+session here allows. They stay open. No marker was found in the top's own
+wiring by any deck that ended.
