@@ -140,12 +140,12 @@ LEF_PINS_CANDIDATE ?= $(ECO_TOP_VIEWS)/tieq_top.lef
 LEF_PINS_COMPARE = $(PYTHON) scripts/lef_pins_compare.py
 
 .PHONY: lef-pins-compare lef-pins-compare-selftest
-lef-pins-compare: $(FUNC_WORK)/views.done
+lef-pins-compare: $(FUNC_WORK)/views.done $(TOP_BACKEND)/views.done
 	$(LEF_PINS_COMPARE) $(LEF_PINS_REFERENCE) $(LEF_PINS_CANDIDATE)
 
 # The comparison must fail on the candidate with haddr[0] one Metal3 track
 # (0.42 um) higher
-lef-pins-compare-selftest: $(FUNC_WORK)/views.done
+lef-pins-compare-selftest: $(FUNC_WORK)/views.done $(TOP_BACKEND)/views.done
 	mkdir -p $(LEF_PINS)
 	awk -v pin='haddr[0]' -v step=0.42 '$$1 == "PIN" && $$2 == pin { inside = 1 } \
 	  inside && $$1 == "RECT" { $$3 += step; $$5 += step; $$0 = "        " $$0 } \
