@@ -234,7 +234,7 @@ hits are still issued, its partition still forms the error and returns it to
 the error monitor, so MSE[p] keeps updating, but its taps are not stepped.
 
 The top gives each partition its own ``cfg_adapt_en`` net and drives it in
-the cycle of each hit with CTRL.ADAPT_EN and not the mask bit of the hit's
+the cycle of each hit with CTRL.ADAPT_EN AND NOT the mask bit of the hit's
 phase. Partition q owns phases 2q and 2q+1, so its net selects bit 2q or
 2q+1 with the hit's phase bit. The partition samples that net together with
 the hit, as it sampled ADAPT_EN in release 1.0, so the partition is
@@ -263,8 +263,8 @@ The rules follow from that one sampling point:
 * A hit captured in cycle c uses the mask in force in cycle c+1, exactly as it
   uses ADAPT_EN. A write to ADAPT_MASK takes effect in cycle T (the interface
   description defines T), so hits captured in cycle T-1 or later follow the
-  new mask, and hits captured earlier finish with the old one. Their last
-  accumulator write is at edge T+6, and a coefficient read, which waits eight
+  new mask, and hits captured earlier finish with the old one. The last
+  accumulator write of those earlier hits is at edge T+6, and a coefficient read, which waits eight
   cycles after its hold begins, always sees every such update.
 * A phase steps only while ADAPT_EN is 1 and its mask bit is 0. ADAPT_EN = 0
   holds every phase whatever the mask, and a CTRL write leaves the mask as
