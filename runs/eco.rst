@@ -180,6 +180,23 @@ whose layout is the same.
    * - Detailed route
      - 0 violations after the repair's last route
 
+Whole sign-off of eco-8
+=======================
+
+Run whole-1 is ``signoff run signoff/tieq_top_eco.toml -j 8`` on eco-8's
+layout (17:37 to 18:21 UTC). Every check passed but the run record, which
+wanted a row of figures for ``tieq_top_eco`` in ``runs/signoff.csv``. Run
+whole-2 is the same with ``--record`` after the bench's final patch (19:25 to
+20:13 UTC), and ended with ``SIGNOFF PASS tieq_top_eco: 31 passed``. Its
+figures: setup +0.547 ns and hold +0.119 ns over both modes and three
+corners, 171.7 mW, IR drop 1.22%, coverage 99.7% of lines and 99.2% of
+branches, mutants 26 of 30 (2 more proved equivalent) and 19 of 20 in
+control, and the frozen figures above within their goals. The gate-level
+bench ran on the patched synthesis and on the ECO'd netlist (24 items). The
+drc check counts no marker; its back-end deck lists the eight markers inside
+the partitions that release 1.0's runs list too (see DRC with the kit's
+extra rules below).
+
 Bench run of the change
 =======================
 
