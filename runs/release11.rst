@@ -36,6 +36,21 @@ and the sign-off's figures equal those of run whole-2 in the main build.
      - moved 0 (0), added 419 (750), removed 12 (20), nets rerouted 1,023
        (1,500)
 
+The worst paths of the release run's slack check (``func``; setup at the slow
+corner, hold at the fast one), slack first:
+
+.. code-block:: text
+
+   setup 0.5471 u_profile_bank.g_macro[1].u_sram.u_mem -> u_profile_bank.read_word[45]$_DFF_P_
+   setup 0.5666 u_profile_bank.g_macro[2].u_sram.u_mem -> u_profile_bank.read_word[88]$_DFF_P_
+   setup 0.8475 u_ahb_slave.hold_wdata[0]$_DFFE_PP_ -> u_profile_bank.write_word[32]$_DFFE_PP_
+   hold  0.1189 hwdata[12] -> u_ahb_slave.hold_wdata[12]$_DFFE_PP_
+   hold  0.1200 u_profile_bank.write_word[45]$_DFFE_PP_ -> u_profile_bank.g_macro[1].u_sram.u_mem
+
+The bounded crossing into ``u_ctrl.rdata`` and the mask registers, which
+missed by 0.465 ns in run eco-4, is no longer among the twenty worst setup
+paths.
+
 Of the own checks, all passed but two. ``lef-pins-compare`` and its selftest
 failed because release 1.0's top abstract, their reference, had not been
 written: the 1.1 release run makes release 1.0's databases but not its views.
