@@ -73,3 +73,10 @@ the random-start resets (24 of 24), the hand-off, both model comparisons
 and their selftests at three corners, the withdrawn check (35 files), the
 four-state reset and scan shift of the ECO'd top with their selftests, both
 equivalence proofs and their selftests, and flat timing with its selftests.
+
+CI ran on a clean clone of commit a7ec791 with an empty ``HOME``
+(``.ci/run``), from 21:34 to 21:58 UTC, beside the whole sign-off run of
+release 1.0's top: 48 steps passed and none failed, in 24 minutes. The
+ECO's steps (stage, frozen table, overflow check, the sign-off's frozen
+check and the ECO'd netlist's equivalence) took about 5 minutes beside the
+main line.
