@@ -80,3 +80,12 @@ release 1.0's top: 48 steps passed and none failed, in 24 minutes. The
 ECO's steps (stage, frozen table, overflow check, the sign-off's frozen
 check and the ECO'd netlist's equivalence) took about 5 minutes beside the
 main line.
+
+Release 1.0 was signed off again at commit a7ec791: ``make signoff`` in the
+main build folder, whose release 1.0 databases make found up to date, ran
+from 21:21 to 22:25 UTC and gave ``SIGNOFF PASS tieq_part: 30 passed`` and
+``SIGNOFF PASS tieq_top: 31 passed``, and every own check of release 1.0
+passed (handoff, model-compare, check-withdrawn, reset-x, reset-x-placed,
+reset-random, scan-shift, equiv, flat-timing, correlate, cell-counts). The
+release 1.1 run above rebuilt release 1.0's databases of both levels from an
+empty build folder, but ``make release`` for 1.0 itself was not run again.
