@@ -193,11 +193,15 @@ eco-overflow-scratch: $(ECO_BACKEND)/eco.done
 
 # The ECO'd top's DRC with the kit's extra rules, which its release run leaves
 # out at this size: a copy of the configuration without that setting
+# and with more patience: the sign-off's time-out of 180 minutes a tool,
+# times ECO_DRC_PATIENCE (1.8: 324 minutes, which fits in a working session)
 ECO_DRC_EXTRA = $(ECO)/drc_extra
+ECO_DRC_PATIENCE ?= 1.8
 .PHONY: eco-drc-extra
 eco-drc-extra:
 	mkdir -p $(ECO_DRC_EXTRA)
-	sed -e '/^\[decks\]/,/^extra_rules/d' signoff/tieq_top_eco.toml > $(ECO_DRC_EXTRA)/tieq_top_eco.toml
+	{ echo 'patience = $(ECO_DRC_PATIENCE)'; \
+	  sed -e '/^\[decks\]/,/^extra_rules/d' signoff/tieq_top_eco.toml; } > $(ECO_DRC_EXTRA)/tieq_top_eco.toml
 	! grep -q extra_rules $(ECO_DRC_EXTRA)/tieq_top_eco.toml
 	signoff run $(ECO_DRC_EXTRA)/tieq_top_eco.toml --only drc -j 4 --out $(ECO_DRC_EXTRA)/out
 
