@@ -440,7 +440,9 @@ clocks stay as they were, and the sections above still hold unless this one
 says otherwise. ``make handoff-eco`` collects the views into
 ``build/handoff11/`` with the same files and names as release 1.0's hand-off,
 plus the shift-mode timing models. The figures below are from the ECO's run
-eco-8 and the sign-off run of its layout.
+eco-8 and the sign-off run of its layout; the release 1.1 run (commit
+f49e3d1, ``make release11`` from a clean checkout) made the same DEF and
+netlist to the byte and gave the same sign-off figures.
 
 Registers
 ---------

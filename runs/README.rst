@@ -495,6 +495,6 @@ Records: :doc:`correlation`, :doc:`layout_checks`, :doc:`release`,
 
 Release 1.1 is an ECO on the routed top of tb-12. Its stage runs eco-1 to
 eco-8 and the tries beside them, with the sign-off runs whole-1 and whole-2
-on eco-8's layout, are in :doc:`eco`, and the release run in
-:doc:`release11`. :download:`tieq_top_eco_hub.png` shows the hub of eco-8
+on eco-8's layout, are in :doc:`eco`, and the release run (commit f49e3d1,
+which passed in one run and made eco-8's layout again) in :doc:`release11`. :download:`tieq_top_eco_hub.png` shows the hub of eco-8
 with the added cells in red, drawn by ``make eco-picture``.
