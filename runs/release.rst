@@ -102,3 +102,12 @@ What the release did not run
 - CI (``.ci/run``, 43 steps) ran on a clean clone of the same commit beside
   the release and passed all 43 in 17.5 minutes. It is not part of ``make
   release``.
+
+Later run
+=========
+
+``make release`` ran again on a clean checkout of commit f49e3d1, which
+holds release 1.1's ECO files beside the frozen ones, from 00:13:42 to
+01:23:10 UTC on 2026-12-25: ``SIGNOFF PASS`` on both levels under the release
+bars, every own check passed, and the same figures as above (top setup
++0.554 ns, hold +0.104 ns, 171.6 mW). runs/release11.rst has its lines.

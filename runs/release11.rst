@@ -107,11 +107,29 @@ ECO's steps (stage, frozen table, overflow check, the sign-off's frozen
 check and the ECO'd netlist's equivalence) took about 5 minutes beside the
 main line.
 
-Release 1.0 was signed off again at commit a7ec791: ``make signoff`` in the
-main build folder, whose release 1.0 databases make found up to date, ran
-from 21:21 to 22:25 UTC and gave ``SIGNOFF PASS tieq_part: 30 passed`` and
-``SIGNOFF PASS tieq_top: 31 passed``, and every own check of release 1.0
-passed (handoff, model-compare, check-withdrawn, reset-x, reset-x-placed,
-reset-random, scan-shift, equiv, flat-timing, correlate, cell-counts). The
-release 1.1 run above rebuilt release 1.0's databases of both levels from an
-empty build folder, but ``make release`` for 1.0 itself was not run again.
+``make release`` for release 1.0 then ran on another clean checkout of
+f49e3d1 with an empty build folder, from 00:13:42 to 01:23:10 UTC on
+2026-12-25 (70 minutes, beside the extra-rule DRC and, from 00:41, a CI
+trial). It rebuilt release 1.0 and ended with
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   own checks passed: handoff model-compare check-withdrawn reset-x reset-x-placed reset-random scan-shift equiv flat-timing correlate cell-counts
+   RELEASE PASS f49e3d1, ended 2026-12-25 01:23:10
+
+with release 1.0's figures (runs/release.rst): top setup +0.554 ns and hold
++0.104 ns, 171.6 mW, IR 1.21%; flat timing ``func`` slow setup +0.210 ns,
+fast hold +0.107 ns. So the frozen sources and scripts still build and sign
+off release 1.0 beside the ECO's files.
+
+Earlier, at commit a7ec791, ``make signoff`` in the main build folder, whose
+release 1.0 databases make found up to date, ran from 21:21 to 22:25 UTC on
+2026-12-24 and gave the same two verdicts with every own check of 1.0.
+
+CI ran again on a clean clone of commit fcc893d with an empty ``HOME``, from
+00:41 to 01:17 UTC, beside the release 1.0 run above and the extra-rule
+DRC: 48 steps passed and none failed, in 36 minutes, over the 30-minute aim
+with the machine shared; the run of a7ec791 above took 24 minutes beside a
+sign-off run.
