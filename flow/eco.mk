@@ -216,3 +216,20 @@ $(ECO_PICTURE): $(ECO_BACKEND)/eco.done $(ECO_START)/tieq_top.def
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
+
+# The kit's extra rules on the ECO'd GDS in the kit's deep (hierarchical) mode
+# with ECO_DRC_DEEP_THREADS threads, by hand, outside sign-off, whose extra decks
+# run flat on one core each. Its markers are listed per rule; the run has
+# no selftest, and a missing or unreadable report fails it.
+ECO_DRC_DEEP = $(ECO)/drc_extra_deep
+ECO_DRC_DEEP_THREADS ?= 10
+ECO_DRC_DEEP_MINUTES ?= 62
+.PHONY: eco-drc-extra-deep
+eco-drc-extra-deep:
+	rm -rf $(ECO_DRC_DEEP) && mkdir -p $(ECO_DRC_DEEP)
+	cd $(ECO_DRC_DEEP) && timeout $(ECO_DRC_DEEP_MINUTES)m klayout -b \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+	  -rd input=$(CURDIR)/$(ECO_VIEWS)/final.gds -rd topcell=tieq_top -rd run_mode=deep \
+	  -rd threads=$(ECO_DRC_DEEP_THREADS) -rd report=$(CURDIR)/$(ECO_DRC_DEEP)/extra.lyrdb \
+	  -rd log=$(CURDIR)/$(ECO_DRC_DEEP)/extra.log > run.log 2>&1
+	$(PYTHON) flow/scripts/lyrdb_count.py $(ECO_DRC_DEEP)/extra.lyrdb
