@@ -299,6 +299,30 @@ minutes`` on deck 4, so it gave no verdict.
      - not ended after 180 minutes each, on one core each
 
 So on the ECO'd layout, as on release 1.0's, decks 0 and 4 need more than
-the three hours that the sign-off's patience gives them, and more than a
-session here allows. They stay open. No marker was found in the top's own
-wiring by any deck that ended.
+the three hours that the sign-off's patience gives them.
+
+A second run, started at the beginning of the next session on the same GDS
+(the release 1.1 run of f49e3d1 made it again; it differs only in the dates
+of its records), gave the sign-off 1.8 times its patience (``make
+eco-drc-extra``, 22:48 on 2026-12-24 to 04:20 UTC on 2026-12-25). The front
+end, wells and extra decks 1, 2, 3 and 5 again found no marker, and the back
+end the same 8 markers inside the black-boxed partitions. Decks 0 and 4 ran
+on one core each in the sign-off's flat mode from 22:56 and ended with
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 19922 s
+           error run: klayout had not finished after 324 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+   SIGNOFF FAIL tieq_top_eco (not signed off): 0 passed; failed: drc
+
+Neither wrote a log line or a report, so how far they went inside the deck
+is not known. Beside them, ``make eco-drc-extra-deep`` ran the kit's whole
+extra-rule deck in its deep (hierarchical) mode with ten threads, outside
+sign-off (03:29 to 04:24 UTC): it loaded the GDS and set its switches in 9
+seconds, then used about three cores and logged nothing more until its
+55-minute limit ended it. So decks 0 and 4 stay open without a verdict on
+the ECO'd layout, with more than 5 hours 24 minutes of flat run behind them.
+Its marker count (flow/scripts/lyrdb_count.py) was seen to fail on the
+back-end report of the sign-off run above (8 markers, exit 1) and on a
+missing report (exit 2). No marker was found in the top's own wiring by any
+deck that ended.
