@@ -11,6 +11,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 BUILD = build
 
+# Release 1.2 runs these same targets on its own sources, in a folder of its
+# own: make TIEQ_RELEASE=1.2 TARGET, or make release12
+SOURCE_ROOT =
+ifeq ($(TIEQ_RELEASE),1.2)
+include flow/lp_context.mk
+endif
+
 .DEFAULT_GOAL := synth
 .PHONY: FORCE
 FORCE:
@@ -55,14 +62,14 @@ comma = ,
 macros: $(MACRO_LIST)
 
 # Sources of each level, in the order that synthesis reads them
-PART_RTL = rtl/tieq_pkg.sv rtl/tieq_sram_tp256x32.sv rtl/tieq_clock_gate.sv \
+PART_RTL = $(addprefix $(SOURCE_ROOT),rtl/tieq_pkg.sv rtl/tieq_sram_tp256x32.sv rtl/tieq_clock_gate.sv \
   rtl/tieq_window.sv rtl/tieq_fir.sv rtl/tieq_history.sv rtl/tieq_lms.sv \
-  rtl/tieq_part.sv
-TOP_RTL = rtl/tieq_pkg.sv rtl/tieq_sram_sp256x32.sv rtl/tieq_clock_gate.sv \
+  rtl/tieq_part.sv)
+TOP_RTL = $(addprefix $(SOURCE_ROOT),rtl/tieq_pkg.sv rtl/tieq_sram_sp256x32.sv rtl/tieq_clock_gate.sv \
   rtl/tieq_sync.sv rtl/tieq_reset_sync.sv rtl/tieq_part.sv \
   rtl/tieq_lane_capture.sv rtl/tieq_ref_sched.sv rtl/tieq_out_merge.sv \
   rtl/tieq_profile_bank.sv rtl/tieq_mse_monitor.sv rtl/tieq_ahb_slave.sv \
-  rtl/tieq_ctrl.sv rtl/tieq_top.sv
+  rtl/tieq_ctrl.sv rtl/tieq_top.sv)
 
 # Constraints
 # Sign-off reads each level's file once a mode, with TIEQ_MODE set to func or
@@ -531,3 +538,5 @@ flat-clocks-selftest:
 -include tools/sim11.mk
 -include tools/equiv11.mk
 -include flow/release11.mk
+-include flow/release12.mk
+-include tools/sim12.mk

@@ -27,8 +27,9 @@ PART_BACKEND_RESULTS = $(PART_BACKEND)/results/ihp-sg13g2/tieq_part/base
 PART_VIEWS = $(PART_BACKEND)/views
 PART_PLACED = $(FLOW_BUILD)/tieq_part/results/ihp-sg13g2/tieq_part/base
 
+PART_BACKEND_CONFIG = flow/tieq_part/backend.mk
 part_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/tieq_part/backend.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(PART_BACKEND_CONFIG) \
   WORK_HOME=$(CURDIR)/$(PART_BACKEND) \
   FLOW_NETLIST=$(CURDIR)/$(PART_NETLIST) FLOW_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
   PART_BUDGET_SDC=$(CURDIR)/$(PART_BACKEND)/flow.sdc \
@@ -44,10 +45,10 @@ $(PART_BACKEND)/$(1).key: FORCE $(2) $(3)
 endef
 
 $(eval $(call backend_key,import,$(PART_PLACED)/3_place.odb $(PART_PLACED)/3_place.sdc $(PART_SDC)))
-$(eval $(call backend_key,cts,flow/tieq_part/config.mk flow/tieq_part/backend.mk \
-  flow/scripts/part_cts.tcl,$(PART_BACKEND)/import.key))
-$(eval $(call backend_key,grt,flow/scripts/part_route_global.tcl flow/scripts/part_port_diodes.tcl \
-  $(FLOW_COMMON),$(PART_BACKEND)/cts.key))
+PART_CTS_FILES = flow/tieq_part/config.mk flow/tieq_part/backend.mk flow/scripts/part_cts.tcl
+PART_GRT_FILES = flow/scripts/part_route_global.tcl flow/scripts/part_port_diodes.tcl $(FLOW_COMMON)
+$(eval $(call backend_key,cts,$(PART_CTS_FILES),$(PART_BACKEND)/import.key))
+$(eval $(call backend_key,grt,$(PART_GRT_FILES),$(PART_BACKEND)/cts.key))
 $(eval $(call backend_key,route,tools/routed_repair.tcl,$(PART_BACKEND)/grt.key))
 $(eval $(call backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/typ.rules $(RC_DIR)/fast.rules,$(PART_BACKEND)/route.key))
 $(eval $(call backend_key,views,flow/scripts/part_views.tcl,$(PART_BACKEND)/final.key))
@@ -117,8 +118,9 @@ TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/tieq_top/base
 TOP_VIEWS = $(TOP_BACKEND)/views
 TOP_PLACED = $(FLOW_BUILD)/tieq_top/results/ihp-sg13g2/tieq_top/base
 
+TOP_BACKEND_CONFIG = flow/tieq_top/backend.mk
 top_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/tieq_top/backend.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_BACKEND) \
   FLOW_NETLIST=$(CURDIR)/$(TOP_NETLIST) FLOW_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
   TOP_BUDGET_SDC=$(CURDIR)/$(TOP_BACKEND)/flow.sdc \
@@ -134,10 +136,11 @@ $(TOP_BACKEND)/$(1).key: FORCE $(2) $(3)
 endef
 
 $(eval $(call top_backend_key,import,$(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_SDC)))
-$(eval $(call top_backend_key,cts,flow/tieq_top/config.mk flow/tieq_top/backend.mk \
-  flow/scripts/top_cts.tcl,$(TOP_BACKEND)/import.key))
-$(eval $(call top_backend_key,grt,flow/scripts/top_route_global.tcl flow/scripts/top_block_diodes.tcl flow/scripts/top_route_again.tcl \
-  $(FLOW_COMMON),$(TOP_BACKEND)/cts.key))
+TOP_CTS_FILES = flow/tieq_top/config.mk flow/tieq_top/backend.mk flow/scripts/top_cts.tcl
+TOP_GRT_FILES = flow/scripts/top_route_global.tcl flow/scripts/top_block_diodes.tcl flow/scripts/top_route_again.tcl \
+  $(FLOW_COMMON)
+$(eval $(call top_backend_key,cts,$(TOP_CTS_FILES),$(TOP_BACKEND)/import.key))
+$(eval $(call top_backend_key,grt,$(TOP_GRT_FILES),$(TOP_BACKEND)/cts.key))
 $(eval $(call top_backend_key,route,tools/routed_repair.tcl,$(TOP_BACKEND)/grt.key))
 $(eval $(call top_backend_key,final,flow/scripts/extract_corner.tcl $(RC_DIR)/typ.rules $(RC_DIR)/fast.rules,$(TOP_BACKEND)/route.key))
 $(eval $(call top_backend_key,views,flow/scripts/top_views.tcl scripts/check_abstract.tcl $(TOP_CONSTRAINTS),$(TOP_BACKEND)/final.key))

@@ -14,9 +14,13 @@ TOP_NETLIST ?= build/synth/tieq_top/synth.v
 PART_SDC ?= build/synth/tieq_part/flow.sdc
 TOP_SDC ?= build/synth/tieq_top/flow.sdc
 
+# Each level's settings, which a later release may replace
+flow_config_tieq_part = flow/tieq_part/config.mk
+flow_config_tieq_top = flow/tieq_top/config.mk
+
 flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(flow_config_$(1)) \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
   FLOW_NETLIST=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) OR_SEED=1 \
@@ -55,7 +59,7 @@ FORCE:
 
 # Partition
 
-PART_FILES = flow/tieq_part/config.mk $(FLOW_COMMON)
+PART_FILES = $(flow_config_tieq_part) $(FLOW_COMMON)
 $(eval $(call flow_key,tieq_part,netlist,$(PART_NETLIST) $(PART_SDC) $(PART_FILES)))
 $(eval $(call flow_key,tieq_part,floorplan,$(FLOW_FLOORPLAN) flow/scripts/part_pins.tcl \
   flow/scripts/part_macros.tcl flow/scripts/part_pdn.tcl,$(FLOW_BUILD)/tieq_part/netlist.key))
@@ -101,14 +105,14 @@ abstract-part: $(FLOW_BUILD)/tieq_part/abstract.done
 # The top is placed against the routed partition's views, which the
 # partition's back end (backend.mk) writes
 PART_VIEWS_DIR = build/backend/tieq_part/views
-TOP_FILES = flow/tieq_top/config.mk $(FLOW_COMMON)
-$(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),build/backend/tieq_part/views.key))
+TOP_FILES = $(flow_config_tieq_top) $(FLOW_COMMON)
+$(eval $(call flow_key,tieq_top,netlist,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FILES),$(PART_VIEWS_DIR).key))
 $(eval $(call flow_key,tieq_top,floorplan,$(FLOW_FLOORPLAN) flow/scripts/top_pins.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl,$(FLOW_BUILD)/tieq_top/netlist.key))
 $(eval $(call flow_key,tieq_top,place,$(FLOW_PLACE) flow/scripts/top_global_place.tcl,$(FLOW_BUILD)/tieq_top/floorplan.key))
 $(eval $(call flow_key,tieq_top,route_estimate,flow/scripts/route_estimate.tcl flow/scripts/band_wires.tcl,$(FLOW_BUILD)/tieq_top/place.key))
 
-$(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key build/backend/tieq_part/views.done
+$(FLOW_BUILD)/tieq_top/netlist.done: $(FLOW_BUILD)/tieq_top/netlist.key $(PART_VIEWS_DIR).done
 	mkdir -p $(call flow_results,tieq_top)
 	cp $(TOP_NETLIST) $(call flow_results,tieq_top)/1_2_yosys.v
 	cp $(TOP_SDC) $(call flow_results,tieq_top)/1_2_yosys.sdc

@@ -18,7 +18,7 @@ ECO_SIGNOFF ?= $(BUILD)/signoff/tieq_top_eco
 # one session a corner
 # $(1) work folder, $(2) constraints
 eco_views_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/tieq_top/backend.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND_CONFIG) \
   WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(ECO_TOP_RESULTS)) \
   FLOW_NETLIST=$(abspath $(ECO_TOP_VIEWS))/final.v FLOW_SDC=$(abspath $(2)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(BACKEND_CORES) OR_SEED=1 \

@@ -1,0 +1,78 @@
+# Release 1.2: power recovery by clock gating and a planned partition tree
+#
+# Release 1.2's sources are release 1.1's with the patches in lp/. Its build
+# runs release 1.0's targets in the context of flow/lp_context.mk, under
+# build/lp, so that releases 1.0 and 1.1 keep their own folders and rules.
+
+LP_MAKE = $(MAKE) --no-print-directory TIEQ_RELEASE=1.2
+LP_SRC = build/lp/src
+LP_PATCHES = $(sort $(wildcard eco/*.patch)) lp/rtl.patch lp/tb.patch
+LP_FROZEN = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh)
+
+# Patched copy: release 1.1's patches, then release 1.2's
+$(LP_SRC)/inputs.key: FORCE
+	$(call content_key,$@,$(LP_PATCHES) $(LP_FROZEN),$(LP_PATCHES))
+
+$(LP_SRC)/applied: $(LP_SRC)/inputs.key
+	rm -rf $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb
+	cp -r rtl model tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/applied
+
+ifeq ($(TIEQ_RELEASE),1.2)
+$(sort $(PART_RTL) $(TOP_RTL) $(LP_SRC)/model/tieq_model.sv $(LP_SRC)/tb/tieq_tb.sv): $(LP_SRC)/applied ;
+$(SYNTH)/tieq_part/inputs.key $(SYNTH)/tieq_top/inputs.key: $(LP_SRC)/applied
+endif
+
+# Sign-off of both levels and the own checks, as release 1.0's signoff target
+SIGNOFF12_CONFIGS = signoff/tieq_part_lp.toml signoff/tieq_top_lp.toml
+LP_OWN_CHECKS = handoff12 model-compare model-compare-shift lef-pins12 check-withdrawn \
+  reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv flat-timing
+
+.PHONY: signoff12 own-checks12 release12
+signoff12:
+	$(LP_MAKE) views-part views-top views-shift
+	@failed=""; \
+	for config in $(SIGNOFF12_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks12 || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off of release 1.2 failed:$$failed"; exit 1; fi
+
+own-checks12:
+	@failed=""; for check in $(LP_OWN_CHECKS); do \
+	  $(LP_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.2 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.2 passed: $(LP_OWN_CHECKS)"
+
+# From a clean checkout with an empty build folder, as release 1.0's. Release
+# 1.0's top is built too, for the comparison of the abstracts' pins.
+release12:
+	@test -z "$$(git status --porcelain)" || { echo "release12: the checkout has changes"; exit 1; }
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null | grep -v '^macros$$')" || { echo "release12: $(BUILD)/ is not empty"; exit 1; }
+	@echo "release 1.2 of $$(git rev-parse --short HEAD), started $$(date -u '+%F %T')"
+	$(MAKE) --no-print-directory signoff12 SIGNOFF_ARGS=--release
+	@echo "RELEASE PASS 1.2 $$(git rev-parse --short HEAD), ended $$(date -u '+%F %T')"
+
+# Hand-off: release 1.0's, then the shift-mode models, as release 1.1's
+LP_SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),build/lp/backend/tieq_top/views/tieq_top_shift_$(corner).lib)
+
+.PHONY: handoff12 lef-pins12
+handoff12:
+	$(LP_MAKE) handoff views-shift
+	cp $(LP_SHIFT_MODELS) build/handoff12/tieq_top/
+	for model in $(notdir $(LP_SHIFT_MODELS)); do \
+	  grep -q 'scan shift mode' build/handoff12/tieq_top/$$model || { echo "hand-off file missing: $$model"; exit 1; }; \
+	done
+
+# The abstract's pins and outline against release 1.0's
+lef-pins12:
+	$(MAKE) --no-print-directory TIEQ_RELEASE= views-top
+	$(LP_MAKE) views-top
+	$(LEF_PINS_COMPARE) build/backend/tieq_top/views/tieq_top.lef build/lp/backend/tieq_top/views/tieq_top.lef
