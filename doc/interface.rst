@@ -176,11 +176,20 @@ signal at the partition's pin.
    * - ``scan_en``
      - in
      - 1
-     - scan enable, also the clock gate's test enable
+     - scan enable, also the clock gates' test enable
    * - ``scan_in[2:0]``, ``scan_out[2:0]``
      - in, out
      - 3
      - scan chains
+
+In release 1.2 the partition's outputs are the same as in release 1.1 in
+every cycle. Its inputs ``ref_phase``, ``ref_addr``, ``ref_tag``,
+``ref_epoch``, ``ref_data`` and ``cfg_adapt_en`` hold arbitrary values until
+the first hit after power-up and the last hit's values after it, and carry
+meaning only with ``ref_valid``, as before.
+``ref_valid``, ``hist_valid`` and ``prof_valid`` also drive the enables of
+clock gates inside the partition, whose latches are timed to the same input
+budget as the input registers.
 
 A readout request in cycle k returns on ``ret_*`` in cycle k+2. An issued hit
 returns its error or skip in cycle c+6 (the top registers it in cycle c+7).
@@ -208,8 +217,8 @@ served.
      - RO
      - hclk
      - 0x5445_02nn
-     - bits 31 to 16 0x5445, bits 15 to 8 version (2 in release 1.1, 1 in
-       release 1.0), bits 7 to 0 TAPS
+     - bits 31 to 16 0x5445, bits 15 to 8 version (2 in releases 1.1 and
+       1.2, 1 in release 1.0), bits 7 to 0 TAPS
    * - 0x0004
      - CTRL
      - RW
@@ -434,3 +443,13 @@ Resets during a transfer
      - any
      - both sides start afresh; the sample side ignores the request until
        it has seen it low
+
+Release 1.2
+===========
+
+Release 1.2 changes nothing at the top's ports or in the address map, and
+every register reads and behaves as in release 1.1. ID keeps version 2,
+because software sees no difference. The release lowers power with clock
+gates that are open in every cycle in which a register behind them must
+take a value, so the gates are invisible at the ports (see the
+specification, Release 1.2 power).

@@ -564,7 +564,9 @@ Clock gates
 
 Clock gates (``tieq_clock_gate``, with ``scan_en`` as test enable) stop the
 LMS engine of each partition when no update, load or readout is in flight, and
-the profile bank (its macros' clocks and registers) when it is idle.
+the profile bank (its macros' clocks and registers) when it is idle. Release
+1.2 replaces the engine's single gate with one gate a stage and adds gates
+elsewhere (see Release 1.2 power).
 
 Scan
 ----
@@ -688,3 +690,419 @@ writes. The check's figures have these goals:
 The stage's global route of the final layout must show no more overflow than
 the same route of the start layout.
 
+
+Release 1.2 power
+=================
+
+Release 1.2 lowers the power that the block draws on the testbench's
+workload, by clock gating and by a clock tree planned for the partition. The
+function, the pins, the registers seen by software, the outline and every
+other target stay those of release 1.1, and ID keeps version 2. Its sources
+are release 1.1's with the patches in ``lp/``, which make applies to a copy
+under the build folder.
+
+Where the power goes
+--------------------
+
+Release 1.1 draws 171.7 mW on the workload in its sign-off power check: 36.92
+mW in each partition, and 24.1 mW in the top's own cells. That run's
+per-instance power splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Cells
+     - mW
+   * - partition
+     - scan flops
+     - 2,307
+     - 17.9
+   * - partition
+     - of them, flops with under 0.2 uW of switching each
+     - 755
+     - 3.7
+   * - partition
+     - of them, behind the LMS engine gate
+     - 909
+     - about 5
+   * - partition
+     - clock tree
+     - 694
+     - 6.3
+   * - partition
+     - logic and SRAMs
+     -
+     - 12.7
+   * - top
+     - scan flops, most of them the error monitor's and the output merge's
+     - 1,774
+     - 9.9
+   * - top
+     - clock tree
+     - 661
+     - 5.0
+   * - top
+     - lane and return bus repeaters
+     - 3,427
+     - 6.9
+
+A free-running flop with a quiet input draws about 5 uW at 150 MHz, nearly
+all of it at its clock pin, and a flop behind the engine gate 3.8 to 5.9 uW
+against about 8.5 uW for one that runs free and takes new data. So the power
+that gating can save is the clock power of registers that take a new value
+in most cycles although nothing reads it, and of registers that hold still
+but are clocked anyway.
+
+Power goals
+-----------
+
+The partition's goal is ``power_mw`` at most 33.0, which is 3.92 mW (10.6%)
+below release 1.1. We expect about 2.5 mW from load enables and gates of
+registers that are read only after a hit, an instant or a load, about 1.5 mW
+from gating the LMS engine by stage instead of as one unit, and about 2 mW
+from a partition clock tree of about 340 cells in place of 694. Together that is
+about 6 mW, so the goal takes two thirds of it and leaves the rest for what
+the layout gives back, such as hold buffers behind the new gates.
+
+The top's figure counts the four partitions with their own run's power and
+adds the top's own cells: 4 x 36.92 + 24.1 = 171.7 mW in release 1.1. Its
+goal is at most 155 mW. With every partition at its goal of 33.0 mW, the
+top's own cells may draw 155 - 4 x 33.0 = 23.0 mW, 1.1 mW less than now.
+We expect about 2 mW from gating the error monitor and the other top
+registers that are read only after a hit, and about 1.5 mW from a top tree
+that no longer delays the clock by 1.6 ns, so the top keeps 2.4 mW of
+margin if the partitions land exactly on their goal.
+
+Gating rules
+------------
+
+Every new gate is a ``tieq_clock_gate`` with ``scan_en`` as its test enable,
+so every gate is open in ``shift``. A gate is open in cycle t when its
+enable is high in cycle t, and its registers then take edge t+1.
+
+* A gate opens in every cycle in which a register behind it must take a
+  value that is read later, or must clear. A gated register may hold a stale
+  value only while nothing reads it.
+* A stage's own valid flag sits behind its stage's gate only if that gate
+  opens both for a valid entering the stage and for a valid held in it. The
+  flag then clears at the edge after its last valid, before the gate closes.
+  Every other valid flag runs on the free clock.
+* Gates go by phase and by stage. On the workload an error returns to the
+  top in 8 of 9 cycles, and a partition's two instants keep its instant
+  pipeline busy in every cycle, so one gate over a whole unit would hardly
+  ever close.
+* The history's read data register stays on its macros' clock branch. One
+  gate drives both the macros' read clock (``B_CLK``) and that register,
+  with nothing between the macro pins and the register. The macros' write
+  clock (``A_CLK``) stays on the free clock.
+
+Registers may then hold other values than in release 1.1 while nothing reads
+them, so the two releases are compared at the top's ports and the
+partitions' pins only. Every top output and every partition output
+(``out_data``, ``ret_*``) is the same as in release 1.1 in every cycle.
+Of the partition inputs, ``ref_phase``, ``ref_addr``, ``ref_tag``,
+``ref_epoch``, ``ref_data`` and ``cfg_adapt_en`` now hold arbitrary values
+from power-up until the first hit and the last hit's values after it, also
+through ``rst_smp_n``, because the scheduler's hit registers are gated and
+have no reset. They are compared only in cycles with ``ref_valid`` high.
+
+Note that ``ref_valid``, ``hist_valid`` and ``prof_valid`` now also drive a
+gate's enable inside the partition, with no register before it. The gate's
+latch takes the place of that register, and its setup to the gate's clock is
+held to the same 3.5 ns input budget as the input registers.
+
+Gates and their open cycles
+---------------------------
+
+In the partition gates' rules, R(t), H(t) and P(t) stand for the partition
+pins ``ref_valid``, ``hist_valid`` and ``prof_valid`` in cycle t, and C(t)
+for ``coef_valid``. U(t) is a hit that steps the taps: R(t) with
+``cfg_adapt_en`` high in cycle t and an entry that matches, so that the hit
+returns an error and not a skip. After reset the valid flags are plain
+delays of these pins: ``hit_valid`` is R(t-1), ``wait_valid`` R(t-2),
+``entry_valid`` R(t-3), ``error_valid`` R(t-4), ``product_update`` U(t-5),
+``step_update`` U(t-6), ``load_valid`` P(t-1), ``readout_valid`` C(t-1) and
+``instant_valid[k]`` H(t-k).
+
+The counts are open cycles per frame of 9 cycles while the scheduler is
+locked and armed, nothing holds the hits, adaptation is on and every entry
+matches. A partition's two instants always come on consecutive cycles, and
+so do its two hits, except in the partition whose lanes lie on both sides
+of the empty slot. With REF_PHASE odd, lanes REF_PHASE-1 and REF_PHASE
+belong to partition (REF_PHASE-1)/2, whose hits come two cycles apart
+("split" in the tables).
+
+Partition, paths below ``u_partq``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Open in cycle t when
+     - Per frame
+   * - ``u_lms.u_hit_gate``
+     - ``hit_phase``, ``hit_address``, ``hit_tag``, ``hit_epoch``,
+       ``hit_reference``, ``hit_mu_shift``, ``hit_adapt`` (30 flops)
+     - ``ref_valid``
+     - R(t)
+     - 2
+   * - ``u_lms.u_load_gate``
+     - ``load_phase``, ``load_data`` (193)
+     - ``prof_valid``
+     - P(t)
+     - 0, and 2 in each profile load
+   * - ``u_lms.u_wait_gate``
+     - ``wait_valid`` and the ``wait_*`` fields (24)
+     - ``hit_valid || wait_valid``
+     - R(t-1) or R(t-2)
+     - 3, split 4
+   * - ``u_lms.u_entry_gate``
+     - ``entry_valid`` and the ``entry_*`` fields (24)
+     - ``wait_valid || entry_valid``
+     - R(t-2) or R(t-3)
+     - 3, split 4
+   * - ``u_lms.u_error_gate``
+     - ``error_valid``, ``error``, ``error_match``, ``error_phase``,
+       ``error_mu_shift``, ``error_adapt``, ``error_window`` (101)
+     - ``entry_valid || error_valid``
+     - R(t-3) or R(t-4)
+     - 3, split 4
+   * - ``u_lms.u_product_gate``
+     - ``product_update``, ``product``, ``product_phase``,
+       ``product_mu_shift`` (190)
+     - ``product_start || product_update``, with ``product_start`` =
+       ``error_valid && error_match && error_adapt``
+     - U(t-4) or U(t-5)
+     - 3, split 4
+   * - ``u_lms.u_step_gate``
+     - ``step_update``, ``step``, ``step_phase`` (186)
+     - ``product_update || step_update``
+     - U(t-5) or U(t-6)
+     - 3, split 4
+   * - ``u_lms.g_tap[p].u_tap_gate``, p = 0, 1
+     - the accumulators of phase 2q+p (192 each)
+     - ``tap_enable[p]``: ``load_valid`` with ``load_phase`` = p, or
+       ``step_update`` with ``step_phase`` = p
+     - P(t-1) with ``prof_phase`` = p in t-1, or U(t-6) with ``ref_phase``
+       = p in t-6
+     - 1 each
+   * - ``u_lms.u_return_gate``
+     - ``ret_valid``, ``ret_kind``, ``ret_phase``, ``ret_data`` (28)
+     - ``error_valid || readout_valid || ret_valid``
+     - R(t-4), R(t-5), C(t-1) or C(t-2)
+     - 3, split 4
+   * - ``u_history.g_instant[k].u_instant_gate``, k = 1 to 7
+     - stage k of the instant pipeline: address, tag and epoch (13 each)
+     - ``instant_entering[k]``: ``hist_valid`` for k = 1, else
+       ``instant_valid[k-1]``
+     - H(t-k+1)
+     - 2 each
+   * - ``u_history.u_window_write_gate``
+     - ``window_write_address``, ``window_write_data`` (104)
+     - ``instant_valid[3]``
+     - H(t-3)
+     - 2
+   * - ``u_history.u_sample_write_gate``
+     - ``sample_write_address``, ``sample_write_data`` (40)
+     - ``instant_valid[7]``
+     - H(t-7)
+     - 2
+   * - ``u_history.u_read_gate``
+     - read clock of the four history macros, and the read data register
+       ``stored_*`` (102)
+     - ``read_enable || read_due``, with ``read_due`` the read enable
+       one cycle later
+     - R(t-1) or R(t-2)
+     - 3, split 4
+
+With a phase held by ADAPT_MASK or ADAPT_EN low, its hits are not U, so the
+product, step and tap gates open less or not at all. The engine gate of
+release 1.1 (``u_lms.u_engine_gate``) is gone. ``hit_valid``,
+``load_valid``, ``readout_valid``, ``readout_phase``, ``readout_tap``,
+``instant_valid``, both write enables and ``read_due`` stay on the free
+clock, as do the window unit and the filter, which take data that is read
+in every cycle.
+
+Top, paths below ``tieq_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Open in cycle t when
+     - Per frame
+   * - ``u_ref_sched.u_hit_gate``
+     - ``hit_phase``, ``hit_addr``, ``hit_tag``, ``hit_epoch``,
+       ``hit_data`` (25)
+     - ``issue``
+     - some partition's ``ref_valid`` is high in cycle t+1
+     - 8
+   * - ``u_mse_monitor.g_phase[p].u_sum_gate``, p = 0 to 7
+     - sum and count of phase p (54 each)
+     - ``sum_enable[p]``: ``clear``, or ``total_valid`` with
+       ``total_phase`` = p
+     - a clearing CTRL write takes effect in t, or an error of phase p
+       reached the top's return register in t-3 and no clear took effect
+       in t-3 to t-1
+     - 1 each, and 1 for each clear
+   * - ``u_mse_monitor.u_mean_gate``
+     - MSE[0] to MSE[7] (192)
+     - ``mean_enable``: ``total_valid && total_full && !clear``
+     - a phase's window of 2^W errors is complete
+     - 8 in every 9 x 2^W cycles
+   * - ``u_out_merge.u_west_gate``
+     - ``west_valid``, ``west_kind``, ``west_phase``, ``west_data`` (29)
+     - ``part_ret_valid[0] || part_ret_valid[1] || west_valid``
+     - ``ret_valid`` of ``u_part0`` or ``u_part1`` is high in t or t-1
+     - 5, or 6 when the empty slot falls among lanes 0 to 3
+   * - ``u_out_merge.u_east_gate``
+     - ``east_valid``, ``east_kind``, ``east_phase``, ``east_data`` (29)
+     - ``part_ret_valid[2] || part_ret_valid[3] || east_valid``
+     - ``ret_valid`` of ``u_part2`` or ``u_part3`` is high in t or t-1
+     - 5, or 6 when the empty slot falls among lanes 4 to 7
+
+The empty slot falls among lanes 0 to 3 for REF_PHASE 1 to 3 and among
+lanes 4 to 7 for REF_PHASE 5 to 7. The return fields of each side now have
+an asynchronous reset, so they are 0 from reset on, as the free-running
+registers of release 1.1 were one edge after it. The profile bank's gate is
+unchanged.
+
+Load enables
+------------
+
+These registers took a new value in every cycle in release 1.1 and now load
+only when their gate opens, which is their load enable: the partition's hit
+and load input registers, the history's instant pipeline and both write
+registers, the history's read data register, and at the top the scheduler's
+hit registers. The error monitor's sums, counts and means, the accumulators
+and the return registers already had enables in their logic, and now have
+their own gates as well.
+
+Estimated saving
+----------------
+
+Each gated flop's release 1.1 power, from the sign-off power check of
+release 1.1, scaled by the fraction of cycles in which its clock now runs.
+The fractions are the open cycles of the workload run (``+test=workload``,
+seed 1) on the release 1.2 sources, for ``u_part0``. In release 1.1 the
+engine gate was open in 62.1% of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Flops
+     - Release 1.1 mW
+     - Clock runs, 1.1
+     - Clock runs, 1.2
+     - Saved mW
+   * - partition hit registers
+     - 30
+     - 0.23
+     - 100%
+     - 17.6%
+     - 0.19
+   * - partition load registers
+     - 193
+     - 1.14
+     - 100%
+     - 0.03%
+     - 1.14
+   * - LMS wait, entry and error stages
+     - 149
+     - 0.79
+     - 62.1%
+     - 26.5%
+     - 0.46
+   * - LMS product and step stages
+     - 376
+     - 2.83
+     - 62.1%
+     - 26.5%
+     - 1.63
+   * - accumulators, by phase
+     - 384
+     - 1.50
+     - 62.1%
+     - 8.8%
+     - 1.29
+   * - return register
+     - 28
+     - 0.25
+     - 100%
+     - 27.2%
+     - 0.18
+   * - instant pipeline, by stage
+     - 91
+     - 0.53
+     - 100%
+     - 22.1%
+     - 0.42
+   * - window and sample write registers
+     - 144
+     - 1.42
+     - 100%
+     - 22.1%
+     - 1.11
+   * - history read register
+     - 102
+     - 0.67
+     - 100%
+     - 26.5%
+     - 0.50
+   * - top, scheduler hit registers
+     - 25
+     - 0.22
+     - 100%
+     - 70.1%
+     - 0.07
+   * - top, error monitor sums and counts
+     - 432
+     - 2.63
+     - 100%
+     - 8.8%
+     - 2.40
+   * - top, error monitor means
+     - 192
+     - 1.07
+     - 100%
+     - 2.7%
+     - 1.04
+   * - top, return buses
+     - 58
+     - 0.57
+     - 100%
+     - 49.8%
+     - 0.28
+
+That comes to about 6.8 mW in each partition and 3.7 mW in the top's own
+cells, less about 0.1 mW for the new gate cells at each level. The estimate
+takes a gated flop's power as proportional to its clock's open cycles. A
+flop whose input still toggles behind a stopped clock keeps part of its
+internal power, so the true saving of the flops is lower. The clock tree's
+own saving behind closed gates is not counted. Both figures are to be
+replaced by the power checks of the release 1.2 layouts.
+
+Synthesis of the release 1.2 sources keeps every instantiated gate: the
+partition has 21,647 cells with 20 gates and 2,308 flops (release 1.1:
+21,693 cells, one gate, 2,307 flops), and the top 6,696 cells with 13 gates
+(release 1.1: 7,434, one gate). The one new flop is the history's
+``read_due``. The top is smaller because the error monitor's sums, counts
+and means are now plain flops behind their gates, where release 1.1 gave
+each of them a load-enable select.
+
+Partition clock plan
+--------------------
+
+This part is written with the partition's clock tree of release 1.2.
+
+Top clock tree
+--------------
+
+This part is written with the top's clock tree of release 1.2.
