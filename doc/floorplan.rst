@@ -530,6 +530,106 @@ chain just ahead of its second stage, so that no chain ends on a first stage.
 Chain c of ``u_partq`` uses ``scan_in[3q+c]`` and ``scan_out[3q+c]``, which the
 RTL wires straight to the partition.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the strip, the partitions, the bands, the pins and the grid
+of release 1.0 described above, and places the profile bank anew
+(``flow/tieq_top_lp/config.mk`` and ``flow/scripts/top_macros_lp.tcl``).
+
+Release 1.0's global route ended with 33 gcell edges one track over their
+reserve (run grt12-1, a rebuild of tb-12). All of them lie in the
+register channel between the upper two rows of the west column, at its two
+ends on Metal3 and Metal5, or on the TopMetal1 tracks just above and below
+it. That channel had the pins of two memories on its edges, and Metal2 to
+Metal4 are closed over the memories, so every wire of a cell in the channel
+had to leave through its ends. The placer had also filled it with 607 cells,
+of which only 30 were bank registers: 225 were the memories' tie cells, 194
+repair buffers of long nets and 99 gates of the sequencer. At the west end
+126 nets crossed the channel on about 130 tracks. Placed with three other
+seeds of the global placer, the same floorplan overflowed by 7 to 21 tracks,
+always in that channel.
+
+In release 1.2 the bank is arranged as follows:
+
+- The top row is MX, so that its pins face the logic north of the bank. The
+  register channel between the middle and the top row then holds the pins of
+  the middle row alone, under the back of the top row. With release 1.0's
+  rows and the other changes below, global route also ended at 0 or 1 track
+  (run grt12-7), but the registers of both rows were pushed out of the
+  channel, and the worst slack after placement fell to 0.05 to 0.36 ns
+  (release 1.0: 0.21 to 0.49 ns, release 1.2: 0.35 to 0.52 ns, on the same
+  four seeds).
+- A soft blockage covers that channel, so that the global placer puts no
+  cells there. It holds the middle row's tie cells and the buffers that
+  repair puts at its pins (249 cells in run grt12-6), and 52 to 64 nets
+  cross each of its ends.
+- Each row stands with its pin edge 0.3 to 1.0 um inside a line of the
+  router's 7.2 um gcells, so that the gcell in front of the pins keeps nearly
+  all its tracks. In release 1.0 the pin edges lay 1.1 to 4.3 um inside such
+  a gcell, and the macro covered 60% to 85% of it.
+- With the channels emptied, the gap between the columns takes the wires of
+  both columns' channel ends. At the height of the top row it carried about
+  as many wires as it has tracks (run grt12-4), while the west gap used about
+  60% of its tracks and the east gap under half. The gap between the columns
+  is therefore widened from 64 to 76 um, and the west gap narrowed from 96
+  to 90 um.
+- The error monitor's region starts one register channel (40 um) above the
+  top row, so that the top row's registers can stand at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Lower edge (y)
+     - Pin edge (y)
+     - Pins face
+   * - lowest
+     - R0
+     - 193.62
+     - 193.62, 0.78 under the gcell line at 194.40
+     - the south band, across a 34.86 um channel
+   * - middle
+     - MX
+     - 328.02
+     - 446.80, 0.40 over the gcell line at 446.40
+     - the register channel, 39.98 um high
+   * - top
+     - MX
+     - 486.78
+     - 605.56, 0.76 over the gcell line at 604.80
+     - the logic north of the bank
+
+The columns stand at x 2523.84 and 3016.32. The gaps are 90.24 um west of
+the bank, 75.84 um between the columns and 61.92 um east of the bank, and
+the backs of the lowest and middle rows stand 15.62 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank
+     - Overflow at global route (tracks, 4 seeds)
+     - Setup and hold at global route (ns)
+   * - grt12-1
+     - release 1.0
+     - 33, 7, 10, 21
+     - -0.51, +0.11
+   * - grt12-6
+     - release 1.2
+     - 0, 0, 0, 0
+     - +0.57, +0.10
+
+Overflow is the final count of the stage's last global route, on release
+1.0's top netlist and partition views, and the slack is that of the flow's
+own seed. The router's running count ends four edges higher (37 in release
+1.0), since the four partition clock nets keep their double spacing at the
+partitions' clock pins until the last round, where they drop it. In run
+grt12-6 detailed routing ended with no
+violation, and repair on the extracted routes left +0.607 ns of setup and
++0.138 ns of hold (release 1.0: +0.541 and +0.121).
+
 Figures
 =======
 

@@ -18,7 +18,9 @@ override PART_BACKEND_CONFIG = flow/tieq_part_lp/backend.mk
 override PART_CTS_FILES = flow/tieq_part/config.mk flow/tieq_part/backend.mk flow/scripts/part_cts.tcl \
   flow/tieq_part_lp/backend.mk $(wildcard flow/scripts/part_clock_plan*.tcl)
 
-# Top: the new partition's views and the hub's macro placement
+# Top: the new partition's views and the hub's macro placement. The top's
+# settings read the views' folder from the environment.
+export TOP_PARTITION_VIEWS = $(CURDIR)/build/lp/backend/tieq_part/views
 override flow_config_tieq_top = flow/tieq_top_lp/config.mk
 override TOP_FILES = flow/tieq_top/config.mk $(wildcard flow/tieq_top_lp/*.mk flow/scripts/top_*_lp.tcl) $(FLOW_COMMON)
 override TOP_BACKEND_CONFIG = flow/tieq_top_lp/backend.mk
