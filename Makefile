@@ -539,4 +539,6 @@ flat-clocks-selftest:
 -include tools/equiv11.mk
 -include flow/release11.mk
 -include flow/release12.mk
+-include flow/drc_tiled.mk
 -include tools/sim12.mk
+-include tools/equiv12.mk
