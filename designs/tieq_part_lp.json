@@ -54,7 +54,7 @@
       "+test=relock",
       "+test=latency",
       "+test=loads",
-      "+test=phases",
+      "+test=gating",
       "+test=rounding",
       "+test=monitor",
       "+test=reset_ahb +seed=2",

@@ -69,7 +69,7 @@
       "+test=monitor",
       "+test=reset_ahb +seed=2",
       "+test=loads +seed=3",
-      "+test=adapt_mask"
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",
