@@ -947,14 +947,16 @@ Top, paths below ``tieq_top``:
      - sum and count of phase p (54 each)
      - ``sum_enable[p]``: ``clear``, or ``total_valid`` with
        ``total_phase`` = p
-     - a clearing CTRL write takes effect in t, or an error of phase p
+     - a clearing CTRL write takes effect in t+1, or an error of phase p
        reached the top's return register in t-3 and no clear took effect
-       in t-3 to t-1
+       in t-2 to t
      - 1 each, and 1 for each clear
    * - ``u_mse_monitor.u_mean_gate``
      - MSE[0] to MSE[7] (192)
      - ``mean_enable``: ``total_valid && total_full && !clear``
-     - a phase's window of 2^W errors is complete
+     - the error that completes a phase's window of 2^W errors reached
+       the top's return register in t-3, unless a clear closes the
+       window in t
      - 8 in every 9 x 2^W cycles
    * - ``u_out_merge.u_west_gate``
      - ``west_valid``, ``west_kind``, ``west_phase``, ``west_data`` (29)
@@ -971,7 +973,9 @@ The empty slot falls among lanes 0 to 3 for REF_PHASE 1 to 3 and among
 lanes 4 to 7 for REF_PHASE 5 to 7. The return fields of each side now have
 an asynchronous reset, so they are 0 from reset on, as the free-running
 registers of release 1.1 were one edge after it. The profile bank's gate is
-unchanged.
+unchanged: for a start strobed in cycle T-1 it is open from T-1 to T+19 for
+a load, to T+15+8 x TAPS for a store, to T+15 for a coefficient read, to
+T+2 for a bank read and to T for a bank write.
 
 Load enables
 ------------
