@@ -32,7 +32,9 @@ endif
 # Sign-off of both levels and the own checks, as release 1.0's signoff target
 SIGNOFF12_CONFIGS = signoff/tieq_part_lp.toml signoff/tieq_top_lp.toml
 LP_OWN_CHECKS = handoff12 model-compare model-compare-shift lef-pins12 check-withdrawn \
-  reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv flat-timing
+  reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed12 flat-timing \
+  top-overflow12 top-overflow12-selftest trace-compare12 trace-compare12-selftest \
+  gate-cycles12 gate-cycles12-selftest
 
 .PHONY: signoff12 own-checks12 release12
 signoff12:
@@ -76,3 +78,32 @@ lef-pins12:
 	$(MAKE) --no-print-directory TIEQ_RELEASE= views-top
 	$(LP_MAKE) views-top
 	$(LEF_PINS_COMPARE) build/backend/tieq_top/views/tieq_top.lef build/lp/backend/tieq_top/views/tieq_top.lef
+
+# Pin traces of releases 1.1 and 1.2, with release 1.2's bench on both (the
+# simulator's rules are in tools/sim12.mk)
+TRACE12 = build/lp/trace
+TRACE12_DESIGNS = designs/tieq_top_lp.json designs/tieq_part_lp.json
+TRACE12_BENCH = $(LP_SRC)/model/tieq_model.sv $(LP_SRC)/tb/tieq_tb.sv
+TRACE12_MONITOR = tests/trace/tieq_trace.sv
+TRACE12_COMPARE = $(PYTHON) tests/trace/compare_traces.py
+
+# Equivalence of the routed netlists with release 1.2's sources, with the
+# scan chains held still
+.PHONY: equiv-routed12
+equiv-routed12:
+	$(LP_MAKE) equiv-part EQUIV_NETLIST_PART=build/lp/backend/tieq_part/views/final.v
+	$(LP_MAKE) equiv-top EQUIV_NETLIST_TOP=build/lp/backend/tieq_top/views/final.v
+
+# The top's global route must end with no overflow. The check must fail on
+# release 1.0's top, whose global route ended 33 tracks over.
+TOP_GRT_LOG = logs/ihp-sg13g2/tieq_top/base/5_1_grt.log
+GRT_OVERFLOW = $(PYTHON) scripts/grt_overflow.py --label tieq_top
+
+.PHONY: top-overflow12 top-overflow12-selftest
+top-overflow12:
+	$(LP_MAKE) grt-top
+	$(GRT_OVERFLOW) build/lp/backend/tieq_top/$(TOP_GRT_LOG)
+
+top-overflow12-selftest:
+	$(MAKE) --no-print-directory TIEQ_RELEASE= grt-top
+	$(GRT_OVERFLOW) build/backend/tieq_top/$(TOP_GRT_LOG); test $$? -eq 1
