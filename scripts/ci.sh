@@ -40,6 +40,21 @@ signoff_step() {
   step "$name" signoff run "$@" --out "build/ci/$name"
 }
 
+# Release 1.2 through detailed routing, beside release 1.0's line, in its own
+# build folder under build/lp
+lp_steps() {
+  signoff_step lp_function_top signoff/tieq_top_lp.toml --only lock,design,bench
+  step lp_gates make gate-cycles12
+  step lp_route_part make TIEQ_RELEASE=1.2 FLOW_CORES=4 BACKEND_CORES=4 views-part
+  signoff_step lp_routed_part signoff/tieq_part_lp.toml --only routing,antenna,slack,clocks,electrical
+  step lp_route_top make TIEQ_RELEASE=1.2 FLOW_CORES=4 BACKEND_CORES=4 final-top
+  step lp_top_overflow make top-overflow12
+  signoff_step lp_routed_top signoff/tieq_top_lp.toml --only routing,antenna,slack,clocks,electrical
+  echo "$passed $failed $listed ${failures[*]:-}" > build/ci/lp.counts
+}
+( passed=0 failed=0 listed=0 failures=(); lp_steps ) > build/ci/lp.out 2>&1 &
+lp_pid=$!
+
 # Function
 signoff_step function_top signoff/tieq_top.toml --only lock,design,bench,coverage,mutants
 
@@ -133,6 +148,21 @@ if read -r eco_passed eco_failed eco_listed eco_failures < build/ci/eco.counts; 
 else
   failed=$((failed + 1))
   failures+=(eco_steps)
+fi
+
+# Release 1.2's steps, once they end
+wait "$lp_pid"
+cat build/ci/lp.out
+if read -r lp_passed lp_failed lp_listed lp_failures < build/ci/lp.counts; then
+  passed=$((passed + lp_passed))
+  failed=$((failed + lp_failed))
+  listed=$((listed + lp_listed))
+  if [ -n "$lp_failures" ]; then
+    failures+=($lp_failures)
+  fi
+else
+  failed=$((failed + 1))
+  failures+=(lp_steps)
 fi
 
 echo
