@@ -22,10 +22,24 @@ override PART_CTS_FILES = flow/tieq_part/config.mk flow/tieq_part/backend.mk flo
 # settings read the views' folder from the environment.
 export TOP_PARTITION_VIEWS = $(CURDIR)/build/lp/backend/tieq_part/views
 override flow_config_tieq_top = flow/tieq_top_lp/config.mk
-override TOP_FILES = flow/tieq_top/config.mk $(wildcard flow/tieq_top_lp/*.mk flow/scripts/top_*_lp.tcl) $(FLOW_COMMON)
+override TOP_FILES = flow/tieq_top/config.mk flow/tieq_top_lp/config.mk flow/scripts/top_macros_lp.tcl $(FLOW_COMMON)
 override TOP_BACKEND_CONFIG = flow/tieq_top_lp/backend.mk
 override TOP_CTS_FILES = flow/tieq_top/config.mk flow/tieq_top/backend.mk flow/scripts/top_cts.tcl \
-  $(wildcard flow/tieq_top_lp/*.mk)
+  flow/tieq_top_lp/config.mk flow/tieq_top_lp/backend.mk flow/scripts/top_cts_lp.tcl $(PART_INSERTION)
+
+# The partition's mean clock insertion at each corner, against which the
+# top's tree sets the partitions' clock pins
+PART_INSERTION = build/lp/backend/tieq_part/views/insertion.tcl
+$(PART_INSERTION): build/lp/backend/tieq_part/views.done flow/scripts/part_insertion_lp.tcl
+	rm -f $@ $@.new
+	for corner in slow fast; do \
+	  env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) INSERTION_CORNER=$$corner INSERTION_NETLIST=$(@D)/final.v \
+	    INSERTION_SPEF=$(@D)/final_$$corner.spef INSERTION_SDC=$(@D)/views.sdc INSERTION_OUT=$(@D)/insertion_$$corner.tcl \
+	    $(PNR_EXE) -threads $(BACKEND_CORES) -exit flow/scripts/part_insertion_lp.tcl > $(@D)/insertion_$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/insertion_$$corner.log; exit 1; }; \
+	  cat $(@D)/insertion_$$corner.tcl >> $@.new || exit 1; \
+	done
+	mv $@.new $@
 
 # Release 1.1's view and comparison rules, on this layout
 override ECO_TOP_VIEWS = build/lp/backend/tieq_top/views
