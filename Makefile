@@ -540,5 +540,6 @@ flat-clocks-selftest:
 -include flow/release11.mk
 -include flow/release12.mk
 -include flow/drc_tiled.mk
+-include flow/clock_report12.mk
 -include tools/sim12.mk
 -include tools/equiv12.mk
