@@ -59,3 +59,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The tap accumulators are written per phase under their own gates, and the
+# RTL reads their bits under the names of the taps they feed, so no register
+# of the netlist keeps their names. The equivalence checker proves the
+# routed netlist equal to the RTL (make equiv-routed12); what they feed rests
+# on the random runs here.
+[[retimed]]
+registers = ["taps", "u_lms.accumulator"]
+reason = "per-phase accumulators under their own gates, named by the taps they feed in the RTL"
