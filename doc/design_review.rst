@@ -239,3 +239,132 @@ eco-8, in which every check but the run record passed (runs/eco.rst).
        ``tieq_top_eco`` in sign-off run whole-1 (passed, all eight on one
        new leaf buffer); run eco-3 failed the slew limit with the registers
        spread
+
+Release 1.2: power recovery
+===========================
+
+The plan of release 1.2 (clock gates by stage and phase, load enables, a
+planned partition tree, the top laid out again) was reviewed before the RTL
+was written, cases G1 to G6. The detailed gate plan was then reviewed by one
+more reviewer before it was built, cases L1 to L4, and the layout work added
+P1 to P4. Sign-off run lp-part-2 is the whole run of ``tieq_part_lp`` and
+lp-top-1 that of ``tieq_top_lp`` (runs/release12.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - A stage gate that opens only while its stage holds a hit stops the
+       LMS engine, and one that opens only for a hit entering leaves the
+       stage's valid flag set, so the hit replays every cycle.
+     - serious
+     - A valid flag sits behind its stage's gate only if the gate opens for
+       a valid entering and for a valid held, so it clears before the clock
+       stops.
+     - bench ``gating`` (back-to-back, split and lone hits) in lp-part-2
+       and lp-top-1; a copy whose wait gate opens only for a hit entering
+       fails ``gating`` at cycle 146 and the gate bench, and
+       ``make trace-compare12-selftest`` fails on it
+   * - G2
+     - Registers that load every cycle (hit and load data, instant tables,
+       history write data, the top's hit data) take other values once
+       gated, so "a gated register would have kept its value" is false.
+     - serious
+     - Each gets a load enable that covers every cycle in which a value
+       read later is loaded. Releases 1.1 and 1.2 are compared at the top's
+       ports and the partitions' pins only, the shared hit inputs while
+       ``ref_valid`` is high.
+     - ``make trace-compare12``: 12 bench runs, 688,526 cycles, every pin
+       alike. The sequential proofs do not close (runs/release12_compare.rst)
+   * - G3
+     - One gate over a unit stays open, since an error returns in 8 of 9
+       cycles and two instants keep the instant pipeline busy.
+     - minor
+     - Gates by stage and by phase: 20 in each partition, 12 more at the
+       top.
+     - ``make gate-cycles12`` (every gate's open cycles against the
+       specification); power check of lp-part-2 and lp-top-1
+   * - G4
+     - A second layout of both levels pushes CI past its aim.
+     - minor
+     - Release 1.2's flow runs beside release 1.0's line in CI, in its own
+       build folder.
+     - CI time in runs/release12.rst
+   * - G5
+     - A mutant that forces an enable on changes no output, and the
+       sign-off counts it a survivor when its proof does not end in time.
+     - minor
+     - The sign-off's bench may not reach inside the design, so the gates'
+       open cycles are held to the specification by an own bench around
+       it (``tieq_gate_tb``), which fails on a forced-open gate.
+     - ``make gate-cycles12-selftest`` (wait gate forced open); mutants
+       checks of lp-part-2 and lp-top-1
+   * - G6
+     - A gate between the history's read register and the macros' read
+       clock costs the read path its slack.
+     - minor
+     - One gate drives the four macros' read clocks and the read register,
+       with nothing between.
+     - slack and clocks checks of lp-part-2
+   * - L1
+     - G5's cover cannot act in the sign-off's mutants check.
+     - minor
+     - The gate bench is an own check, and the sign-off's mutants result
+       is recorded as it is.
+     - as G5
+   * - L2
+     - The partition's worst path now starts at the tap gates' registers.
+     - minor
+     - The planned tree balances every gate's registers against the
+       ungated ones.
+     - slack check of lp-part-2; ``make clock-tree12``
+   * - L3
+     - ``ref_valid``, ``hist_valid`` and ``prof_valid`` drive gate enables
+       with no register before them, and a gate sits above its registers.
+     - minor
+     - The enable latch is timed to the input budget.
+     - slack and clocks checks of lp-part-2; flat timing
+   * - L4
+     - The specification said the shared hit inputs keep the last hit's
+       values, but they are unknown until the first hit.
+     - minor
+     - Worded as arbitrary until the first hit after power-up.
+     - four-state reset benches (``make reset-x``), trace comparison
+   * - P1
+     - The top's tree builder set each partition's clock pin by the
+       largest insertion of its timing view, which the planned tree puts
+       0.25 ns after its registers' mean, and set ``u_part3`` 0.3 ns early:
+       top registers launched up to 0.79 ns after a partition's mean.
+     - high
+     - A step after the top's tree delays each partition's clock pin until
+       its mean register insertion, written beside the partition's views,
+       meets the top registers' mean.
+     - ``make flat-timing`` on release 1.2: FLAT-CLOCKS PASS in both modes
+       at both corners, latest launch 0.29 ns
+   * - P2
+     - The first planned tree hung the gates' subtrees late (up to 1.57 ns)
+       and hold repair added 1,905 buffers.
+     - high
+     - A strong buffer beside each gate, each gate hung at the level that
+       balances its registers, memory clocks led 0.6 ns.
+     - flow logs: 202 + 27 hold buffers after the tree and at global route;
+       ``make clock-tree12``
+   * - P3
+     - The sign-off's rtl check found no partner for the tap accumulators,
+       which the RTL reads under the taps' names.
+     - medium
+     - Listed as retimed in ``tieq_part_lp``, with the routed netlist
+       proved equal to the RTL by the equivalence checker.
+     - rtl check of lp-part-2; ``make equiv-routed12``
+   * - P4
+     - The top's global route overflowed in the register channel between
+       the bank's upper macro rows (33 tracks at the end of the stage).
+     - high
+     - The bank is placed anew (Havel-TIEQ floorplan document, Release 1.2).
+     - ``make top-overflow12`` (0 tracks); its selftest fails on release
+       1.0's top

@@ -1104,9 +1104,42 @@ each of them a load-enable select.
 Partition clock plan
 --------------------
 
-This part is written with the partition's clock tree of release 1.2.
+The partition's tree is planned from its sink map before the tree builder
+runs (``flow/scripts/part_clock_plan.tcl``), and the builder adds no cell to
+it. A root buffer sits at the clock pin on the north edge, and a trunk of
+three levels halves the registers by count along the longer side of their
+spread, which gives eight taps of about 176 registers each. Under every tap
+two levels of leaf clusters of at most 8 follow, the kit's fanout limit, so
+every register is five or six cells from the pin. Each clock gate is placed
+at the centre of its registers with an ``sg13g2_buf_16`` beside its output,
+which feeds the gate's own taps of at most 64 registers, and the gate is hung
+at the trunk level that brings its registers' mean arrival closest to the
+ungated registers'. The memories' clock pins are led 0.6 ns ahead of the
+registers, for their 1.0 ns input hold, and each memory's read registers
+stay in the tap of its clock pins.
+
+The targets are about 1.0 ns of insertion at the port registers at the slow
+corner, fewer than 400 clock cells, sink slew within the 150 ps of the
+clocks check, and the port registers within 500 ps of the register mean
+(the clocks check with macros). On the routed partition of release 1.2
+(``make clock-tree12``, runs/clock_tree.rst) the tree has 399 cells in five
+or six levels against 695 in 19 to 22, and the port registers see 1.02 to
+1.32 ns at the slow corner (mean 1.14 ns) against 1.87 to 1.96 ns. The skew
+over all registers grows from 0.12 to 0.38 ns, because the gated registers
+and the memories' branches are balanced by whole levels, and the routed
+clock wire from 59 mm to 87 mm.
 
 Top clock tree
 --------------
 
-This part is written with the top's clock tree of release 1.2.
+The top's tree is built by the tree builder as in release 1.1, which sets
+each partition's clock pin by the largest insertion in the partition's
+timing view. With the planned tree that insertion lies about 0.25 ns after
+the registers' mean, so a step after the tree
+(``flow/scripts/top_cts_lp.tcl``) delays each partition's clock pin with
+buffers until the partition's mean register insertion, which the
+partition's build writes beside its views, meets the mean of the top's own
+registers. The bound of the partition port budgets above then holds at both
+corners in both modes: in ``make flat-timing`` (runs/release12.rst) the latest launch into a
+partition is 0.29 ns after its mean at the slow corner, and no capture is
+more than 0.16 ns early.
