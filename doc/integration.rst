@@ -375,39 +375,10 @@ holds the pins of the middle row alone. Release 1.0's global route
 overflowed in that channel, where the pins of two rows and the cells that
 the placer put between them had to leave through the channel's two ends.
 
-.. list-table::
-   :header-rows: 1
+.. include:: macro_table12.rst
 
-   * - Instance
-     - Orientation (DEF)
-     - Lower left (um)
-     - Pin edge
-   * - ``u_profile_bank.g_macro[0].u_sram.u_mem``
-     - R0 (N)
-     - 2523.84, 193.62
-     - south
-   * - ``u_profile_bank.g_macro[1].u_sram.u_mem``
-     - MX (FS)
-     - 2523.84, 328.02
-     - north
-   * - ``u_profile_bank.g_macro[2].u_sram.u_mem``
-     - MX (FS)
-     - 2523.84, 486.78
-     - north
-   * - ``u_profile_bank.g_macro[3].u_sram.u_mem``
-     - R0 (N)
-     - 3016.32, 193.62
-     - south
-   * - ``u_profile_bank.g_macro[4].u_sram.u_mem``
-     - MX (FS)
-     - 3016.32, 328.02
-     - north
-   * - ``u_profile_bank.g_macro[5].u_sram.u_mem``
-     - MX (FS)
-     - 3016.32, 486.78
-     - north
-
-The positions are those of the placed top of run grt12-6. The placement
+The table is generated from release 1.2's routed top by ``make
+macro-table12``, which fails when it differs from the DEF. The placement
 moves no register stage, so the cycle table of the profile load stays as
 above. The derivation of the rows, the channel and the gaps is in the
 Havel-TIEQ floorplan document (Release 1.2).

@@ -34,7 +34,7 @@ SIGNOFF12_CONFIGS = signoff/tieq_part_lp.toml signoff/tieq_top_lp.toml
 LP_OWN_CHECKS = handoff12 model-compare model-compare-shift lef-pins12 check-withdrawn \
   reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed12 flat-timing \
   top-overflow12 top-overflow12-selftest trace-compare12 trace-compare12-selftest \
-  gate-cycles12 gate-cycles12-selftest
+  gate-cycles12 gate-cycles12-selftest macro-table12
 
 .PHONY: signoff12 own-checks12 release12
 signoff12:
@@ -107,3 +107,8 @@ top-overflow12:
 top-overflow12-selftest:
 	$(MAKE) --no-print-directory TIEQ_RELEASE= grt-top
 	$(GRT_OVERFLOW) build/backend/tieq_top/$(TOP_GRT_LOG); test $$? -eq 1
+
+# Profile-bank macros of release 1.2's routed top, into their own table
+.PHONY: macro-table12
+macro-table12:
+	$(LP_MAKE) macro-table MACRO_TABLE=doc/macro_table12.rst
