@@ -112,3 +112,15 @@ top-overflow12-selftest:
 .PHONY: macro-table12
 macro-table12:
 	$(LP_MAKE) macro-table MACRO_TABLE=doc/macro_table12.rst
+
+# Power of each level by group, from the sign-off's per-instance power of
+# the whole runs of tieq_part_lp and tieq_top_lp
+.PHONY: power-groups12
+power-groups12:
+	mkdir -p build/lp/reports
+	$(PYTHON) scripts/power_groups.py --label tieq_part_lp --netlist build/lp/backend/tieq_part/views/final.v \
+	  --power build/signoff/tieq_part_lp/power/instances.tsv > build/lp/reports/power_part.txt
+	$(PYTHON) scripts/power_groups.py --label tieq_top_lp --clock clk_smp --clock hclk \
+	  --netlist build/lp/backend/tieq_top/views/final.v \
+	  --power build/signoff/tieq_top_lp/power/instances.tsv > build/lp/reports/power_top.txt
+	cat build/lp/reports/power_part.txt build/lp/reports/power_top.txt
