@@ -438,3 +438,11 @@ No survivor needed a new test. The partition's draw was not run again for
 release 1.1, since the partition is unchanged and its own configuration runs
 release 1.0's bench. In a second run of the fixed draw, mutant 12 was set
 aside by the sign-off's rule instead of proved, with the same figures.
+
+Whether the sign-off proves a mutant equivalent within its time depends on
+the machine's load. The release 1.1 run counted 26 of 30 caught with two
+more proved equivalent, and a later ``make release11`` on a clean checkout of
+37a63d3 (42 minutes) counted 27 of 30 with three proved equivalent, all
+other figures equal. The gated engine's mutants above (12 and 16) are of the
+kind whose proof ends in one run and not in the next, so the fixed draw of
+the top reads 26 or 27 of 30 by the load alone, both over the bar.
