@@ -43,6 +43,7 @@ signoff_step() {
 # Release 1.2 through detailed routing, beside release 1.0's line, in its own
 # build folder under build/lp
 lp_steps() {
+  step lp_src make lp-src
   signoff_step lp_function_top signoff/tieq_top_lp.toml --only lock,design,bench
   step lp_gates make gate-cycles12
   step lp_route_part make TIEQ_RELEASE=1.2 FLOW_CORES=4 BACKEND_CORES=4 views-part
