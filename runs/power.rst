@@ -1,0 +1,88 @@
+=====================
+Power of release 1.2
+=====================
+
+The sign-off's power check runs the bench's workload on the final netlist
+with its extracted parasitics at the typical corner, and writes the power of
+every instance (``power/instances.tsv`` of the run). ``make power-groups12``
+(``scripts/power_groups.py``) sums that table by group. It traces the clock
+network in the routed netlist from the clock ports through buffers,
+inverters and clock gates, so every flop is known to be free-running or
+behind a gate, and every cell of the tree is counted as clock tree. The
+same script on release 1.1's runs gives the table that the plan started
+from.
+
+Release 1.1's figures are from the sign-off runs of ``make release11`` on a
+clean checkout of f49e3d1 (2026-12-24, runs/release11.rst). Release 1.2's are
+from sign-off run lp-part-2, the whole run of ``tieq_part_lp`` on the build
+of commit 877e329, and lp-top-1, that of ``tieq_top_lp`` (runs/release12.rst).
+
+Partition
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 cells
+     - Release 1.1 mW
+     - Release 1.2 cells
+     - Release 1.2 mW
+   * - Flops
+     - 2,307
+     - 17.879
+     - 2,308
+     - 11.753
+   * - of them free-running
+     - 1,398
+     - 12.752
+     - 811
+     - 8.518
+   * - of them behind a gate
+     - 909
+     - 5.127
+     - 1,497
+     - 3.234
+   * - of them under 0.2 uW of switching
+     - 755
+     - 3.746
+     - 814
+     - 1.158
+   * - Clock tree (gates included)
+     - 695
+     - 6.272
+     - 399
+     - 4.996
+   * - Buffers and inverters off the clock
+     - 5,324
+     - 4.070
+     - 5,499
+     - 2.524
+   * - Other logic
+     - 16,889
+     - 6.630
+     - 16,867
+     - 4.958
+   * - SRAMs
+     - 4
+     - 2.070
+     - 4
+     - 1.310
+   * - Total (goal at most 33.0)
+     -
+     - 36.920
+     -
+     - 25.541
+
+The gates take 6.1 mW off the flops, and the registers that no longer load
+in every cycle take another 3.4 mW off the logic, the buffers and the
+memories, whose inputs now change only with a value that is read later.
+The planned tree saves 1.3 mW against release 1.1's tree. It has 399 cells
+against 695, but larger ones and 87 mm of routed clock wire against 59 mm
+(runs/clock_tree.rst), since the trunk runs whole levels across the
+partition. On the same gated netlist the flow's own tree builder gave 756
+cells and 4.119 mW of clock tree, and the partition 24.608 mW (a power-only
+sign-off run on a scratch build, not a release figure), so the plan costs
+about 0.9 mW against the builder. We keep it because release 1.2 calls for a
+planned tree with fewer than 400 cells and about 1.0 ns of insertion, and
+the goal holds with 7.5 mW to spare.
