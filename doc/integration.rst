@@ -540,3 +540,97 @@ included, and the clocks' insertion delay. ``scan_en``, ``test_mode`` and
 whole of shift. ``make model-compare-shift`` compares these models with the
 block timed in shift, as ``make model-compare`` does for the functional
 ones, and bounds each difference over 50 ps with a written cause.
+
+Release 1.2
+===========
+
+Release 1.2 draws less power and is otherwise release 1.1 to the chip: the
+same outline, the same 318 pins with the same shapes (``make lef-pins12``
+against release 1.0's abstract), the same supplies and clocks, the same
+registers, and ID still reads version 2, so software cannot tell the two
+releases apart. ``make handoff12`` collects the views into
+``build/handoff12/`` with the same files and names as release 1.1's
+hand-off. The sections above still hold unless this one says otherwise.
+
+Power
+-----
+
+On the bench's workload at the typical corner the block draws 121.4 mW
+against 171.7 mW in release 1.1: 25.54 mW in each partition (36.9) and
+19.24 mW in the top's own cells (24.1), from the sign-off runs lp-part-2 and
+lp-top-1 (runs/power.rst). The static IR drop is 1.08% at the top and
+0.33% in a partition. The saving comes from clock gates that stop the clock
+of registers that hold no value in use, so the figures hold for traffic like
+the workload's: a partition whose hits and profile loads come more often
+opens its gates more often and draws more, up to about release 1.1's
+figure.
+
+Clock arrival at the boundary
+-----------------------------
+
+The top's timing views state the insertion delay of each clock at its pin,
+which the chip's tree must balance the block against. Release 1.2's planned
+partition tree is shorter, and the top's tree now sets each partition's
+clock pin against the partition's mean register arrival, so the spread of
+arrivals inside the block is wider at its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner (rising edge, input slew 0)
+     - Release 1.1 min / max (ns)
+     - Release 1.2 min / max (ns)
+   * - ``clk_smp``, slow
+     - 2.404 / 3.166
+     - 2.154 / 3.146
+   * - ``clk_smp``, fast
+     - 1.000 / 1.306
+     - 0.955 / 1.412
+   * - ``hclk``, slow
+     - 0.532 / 0.546
+     - 0.527 / 0.541
+   * - ``hclk``, fast
+     - 0.248 / 0.256
+     - 0.226 / 0.234
+
+The earliest ``clk_smp`` sinks are the profile bank's memories and, inside
+the partitions, the history memories, whose clocks lead the registers by
+about 0.6 ns for their input hold. The chip should balance the block's
+``clk_smp`` pin against its mean register arrival, as for release 1.1.
+
+Timing views
+------------
+
+The functional and shift-mode models of release 1.2 are written as release
+1.1's were and replace them. At the port budgets the slow functional models
+give these slacks (``make model-compare`` on release 1.2, which passes at
+all three corners, as ``make model-compare-shift`` does for the shift-mode
+models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.1 setup / hold (ns)
+     - Release 1.2 setup / hold (ns)
+   * - Lanes
+     - 2.603 / 0.648
+     - 2.574 / 0.646
+   * - Reference
+     - 2.073 / 0.672
+     - 2.085 / 0.685
+   * - Output
+     - 1.712 / 0.884
+     - 1.501 / 0.579
+   * - AHB-Lite inputs
+     - 1.398 / 0.399
+     - 2.852 / 0.408
+   * - AHB-Lite outputs
+     - 3.976 / 0.576
+     - 3.556 / 0.559
+
+The AHB-Lite inputs get back 1.45 ns of the margin that release 1.1's ECO
+took, since the top is placed and repaired anew. The sample outputs keep
+1.50 ns of setup and 0.58 ns of hold, 0.21 and 0.31 ns less than in release
+1.1; the cause of that change was not traced, and both stay well inside the
+budgets.

@@ -124,3 +124,12 @@ power-groups12:
 	  --netlist build/lp/backend/tieq_top/views/final.v \
 	  --power build/signoff/tieq_top_lp/power/instances.tsv > build/lp/reports/power_top.txt
 	cat build/lp/reports/power_part.txt build/lp/reports/power_top.txt
+
+# The routed top of release 1.2, drawn from its merged GDS; runs/tieq_top_lp_routed.png
+# is a copy of this picture
+.PHONY: picture12
+picture12:
+	$(LP_MAKE) final-top
+	mkdir -p build/lp/pictures
+	$(PYTHON) flow/scripts/gds_picture.py --gds build/lp/backend/tieq_top/views/final.gds \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --width 1200 --output build/lp/pictures/tieq_top_routed.png

@@ -86,3 +86,79 @@ sign-off run on a scratch build, not a release figure), so the plan costs
 about 0.9 mW against the builder. We keep it because release 1.2 calls for a
 planned tree with fewer than 400 cells and about 1.0 ns of insertion, and
 the goal holds with 7.5 mW to spare.
+
+Top
+===
+
+The top's figure counts each partition with the power of its own run, so
+the four partitions give 102.2 mW (4 x 25.54) and the top's own cells the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 cells
+     - Release 1.1 mW
+     - Release 1.2 cells
+     - Release 1.2 mW
+   * - Flops
+     - 1,774
+     - 9.866
+     - 1,774
+     - 6.531
+   * - of them free-running
+     - 1,317
+     - 9.159
+     - 610
+     - 4.469
+   * - of them behind a gate
+     - 457
+     - 0.707
+     - 1,164
+     - 2.062
+   * - Clock tree (gates included)
+     - 662
+     - 4.974
+     - 784
+     - 4.070
+   * - Buffers and inverters off the clock
+     - 6,357
+     - 7.867
+     - 5,576
+     - 7.459
+   * - Other logic
+     - 4,024
+     - 1.348
+     - 3,707
+     - 1.163
+   * - SRAMs
+     - 6
+     - 0.012
+     - 6
+     - 0.012
+   * - Top's own cells
+     -
+     - 24.067
+     -
+     - 19.236
+   * - Partitions
+     - 4
+     - 147.68
+     - 4
+     - 102.16
+   * - Total (goal at most 155)
+     -
+     - 171.748
+     -
+     - 121.4
+
+The monitor's sums and means behind their gates and the other gated
+registers take 3.3 mW off the flops. The top's tree has more cells than in
+release 1.1 (784 against 662, among them the 8 buffers that set the
+partitions' clock pins and the 13 gates), but draws 0.9 mW less, since the
+gated registers' leaves stop with their gates. The lane and return bus
+repeaters are most of the buffers and still switch with every sample.
+
+Both goals are met at the first attempt, with 7.5 mW to spare in a
+partition and 33.6 mW at the top, so no further attempt was needed.

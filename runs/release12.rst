@@ -64,7 +64,111 @@ loaded every cycle.
 Top
 ===
 
-(The top's run lp-top-1 is recorded here when it ends.)
+Run lp-top-1 read the partition's report of lp-part-2 and passed every
+check (60 minutes with 10 threads, beside a CI trial):
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_top_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... synth_cells=6690 ... power_mw=121.4 period_ns=6.666
+     setup_slack_ns=0.48005 hold_slack_ns=0.072888
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tieq_top_lp, run lp-top-1)
+     - Value
+   * - Setup and hold, both modes, three corners
+     - +0.480 ns, +0.073 ns (release 1.1: +0.547, +0.119)
+   * - Clocks
+     - port registers at most 0.143 ns from the mean; sink slew at typical
+       82 ps; ``clk_smp`` mean insertion 2.914 ns at slow
+   * - Power
+     - 121.4 mW (goal 155): each partition at the 25.54 mW of its own run,
+       and 19.24 mW in the top's own cells
+   * - IR drop
+     - 1.08% (limit 1.8%)
+   * - Coverage
+     - 99.7% of lines, 99.2% of branches (``tieq_ref_sched.sv:92``, the
+       skip arm at ``tieq_lms.sv:427``, as in release 1.1)
+   * - Mutants
+     - 27 of 30 (2 more proved equivalent), 18 of 20 in control logic
+       (1 proved equivalent, 1 set aside)
+   * - Levels
+     - the partition's report says PASS
+   * - DRC, LVS, antenna, routing
+     - pass; the kit's extra rules are left out at this size, as for
+       releases 1.0 and 1.1
+
+Of the three survivors, mutant 6 (a bit of ``previous_tail`` in
+``u_part1``'s window unit stuck at 1) and mutant 29 (``hist_valid`` held
+true in the scheduler) are the survivors 7 and 27 of release 1.1's draw,
+with the arguments of runs/mutants.rst. Mutant 24 takes the reset of
+``step_update`` in ``u_part0``'s engine. It survives because the sign-off's
+runs start from random two-state values: the flag's gate opens whenever the
+flag is 1, so the first clock edge inside ``rst_smp_n`` loads the 0 of
+``product_update``, which is reset, and the accumulators are held in reset
+all the while. In four states the flag starts unknown and the gate with it,
+and the faulty copy with this change fails the ``gating`` run in the
+simulator at cycle 25 (faulty copies, under Bench). So it is caught by a four-state run but not by the sign-off's
+draw, and no test of the sign-off's bench can catch it.
+
+Bench
+=====
+
+Release 1.2's bench patch adds ``+test=gating`` to the sign-off's bench and
+the gate bench ``tieq_gate_tb`` beside it (lp/README.rst). ``gating`` passed
+in the simulator on release 1.1's sources (31.5 s) and on release 1.2's
+(20.9 s) with the same summary line (113,293 output checks, 23,592 hits),
+and in the sign-off's bench check of both levels. Each was run once on a
+faulty copy of release 1.2's RTL in the simulator, on a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``gating``
+     - Gate bench
+   * - wait gate opens only for a hit entering (G1)
+     - fails at cycle 146 (``out_data`` of phase 1)
+     - fails, 41 gates
+   * - step gate without its hold term
+     - fails at cycle 146
+     - fails, 12 gates
+   * - tap gate without its load term
+     - fails at cycle 12,451 (load into an idle engine)
+     - fails, 8 gates
+   * - return gate without ``readout_valid``
+     - fails (a coefficient read returns 0)
+     - fails, 4 gates
+   * - read gate without ``read_due``
+     - fails at cycle 137 (``out_data`` unknown)
+     - fails, 9 gates
+   * - mean gate without ``total_full``
+     - fails (an MSE read)
+     - fails (open 8,190 cycles, rule 312)
+   * - ``error_valid`` without reset
+     - fails at cycle 19,008 (``rst_smp_n`` across a hit)
+     - passes
+   * - ``step_update`` without reset
+     - fails at cycle 25 (unknown after power-up)
+     - passes
+   * - wait gate forced open
+     - passes (no change at a pin)
+     - fails (open 11,693 cycles, rule 3,098)
+   * - instant gates forced open
+     - passes
+     - fails, 28 gates
+   * - scheduler hit gate forced open
+     - passes
+     - fails (open 11,693, rule 8,203)
+
+The committed selftests repeat two of these with make:
+``trace-compare12-selftest`` (the wait gate of the first row) and
+``gate-cycles12-selftest`` (the wait gate forced open). The gate bench
+covers the workload run only, in which ADAPT_EN is never 0 and no phase is
+held, so the rules' branches for a hit that does not adapt are not
+exercised there; ``gating`` exercises them at the pins.
 
 Own checks
 ==========
@@ -112,3 +216,42 @@ Each ran on the same build, ``make TIEQ_RELEASE=1.2 CHECK`` (the list of
        files
    * - ``macro-table12``
      - the generated table equals the routed DEF
+   * - ``model-compare``, ``model-compare-shift``
+     - MODEL-COMPARE PASS and MODEL-COMPARE-SHIFT PASS at slow, typical and
+       fast, against the parasitics of run lp-top-1; every difference over
+       50 ps is one of the causes already written down (the reference
+       register's derate, clock-to-output arcs without derate), up to
+       186 ps on the lanes' setup at slow
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit 9fbe196 with an empty HOME: 56
+passed, 0 failed, in 27 minutes (10:02 to 10:29 UTC, on a machine shared
+with run lp-top-1). Release 1.2's steps ran beside release 1.0's line: its
+bench check on the top (16 minutes, most of it the simulator's build), the
+gate bench, both levels through detailed routing in 2 and 3 minutes, the
+routed checks of both levels and the top's overflow check. Nothing of
+release 1.2 had to move to the release targets.
+
+Extra-rule DRC in tiled mode
+============================
+
+``make drc-tiled`` runs the kit's extra-rule decks 0 (wells and active, 179
+rules) and 4 (latch-up) on copies made at run time in KLayout's tiled mode:
+the operations that reach a known distance (booleans, sizing, edges and
+distance checks) run in 500 um tiles with borders of 75 um (deck 0, the
+reach of its largest rule) and 20 um (deck 4), and the operations on whole
+shapes run flat. ``make drc-tiled-selftest`` cut a 400 um window of release
+1.1's ECO'd top with 52 planted faults; the kit's own deck run flat found
+4,079 markers over 272 rules there, and the tiled copies covered the same
+area with their markers on every rule of both decks (tiling splits some
+markers at tile lines, so six rules count a few more). The comparison fails
+on a report with one marker removed.
+
+The tiled run on the whole ECO'd top of release 1.1 (its GDS unchanged since
+2026-12-24 17:31), with 3 threads, started at 08:30 UTC. At 10:51 it was
+still in the latch-up deck, whose flat operations had logged 34 steps, the
+last one the deck's universal ``drc`` operation at line 890 of the copy,
+which had run since 09:15; no rule had reported. It ends with the session, so it gave no verdict, and
+neither deck has yet run on release 1.2's GDS.

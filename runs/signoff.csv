@@ -15,6 +15,22 @@ tieq_part,setup_slack_ns,0.24744
 tieq_part,synth_cells,21689
 tieq_part,timed_endpoints,10562
 tieq_part,wire_length_um,1.80173e+06
+tieq_part_lp,bench_adapt_loop_cycles,8
+tieq_part_lp,bench_first_transfer_after_hresetn_cycles,8
+tieq_part_lp,bench_profile_load_cycles,3
+tieq_part_lp,bench_vectors_per_cycle,1
+tieq_part_lp,cell_area_um2,381804
+tieq_part_lp,core_area_um2,996889
+tieq_part_lp,die_area_um2,1.01397e+06
+tieq_part_lp,excepted_endpoints,0
+tieq_part_lp,exceptions,2
+tieq_part_lp,hold_slack_ns,0.114704
+tieq_part_lp,period_ns,6.666
+tieq_part_lp,power_mw,25.5411
+tieq_part_lp,setup_slack_ns,0.221439
+tieq_part_lp,synth_cells,21643
+tieq_part_lp,timed_endpoints,10606
+tieq_part_lp,wire_length_um,1.83605e+06
 tieq_top,bench_adapt_loop_cycles,8
 tieq_top,bench_first_transfer_after_hresetn_cycles,8
 tieq_top,bench_profile_load_cycles,3
@@ -49,3 +65,20 @@ tieq_top_eco,setup_slack_ns,0.547089
 tieq_top_eco,synth_cells,7428
 tieq_top_eco,timed_endpoints,11551
 tieq_top_eco,wire_length_um,3.6841e+06
+tieq_top_lp,bench_adapt_loop_cycles,8
+tieq_top_lp,bench_first_transfer_after_hresetn_cycles,8
+tieq_top_lp,bench_profile_load_cycles,3
+tieq_top_lp,bench_vectors_per_cycle,1
+tieq_top_lp,cell_area_um2,222012
+tieq_top_lp,core_area_um2,6.67889e+06
+tieq_top_lp,die_area_um2,6.73382e+06
+tieq_top_lp,excepted_endpoints,3494
+tieq_top_lp,exceptions,11
+tieq_top_lp,hold_slack_ns,0.072888
+tieq_top_lp,max_delays_ns,6.666
+tieq_top_lp,period_ns,6.666
+tieq_top_lp,power_mw,121.4
+tieq_top_lp,setup_slack_ns,0.480053
+tieq_top_lp,synth_cells,6690
+tieq_top_lp,timed_endpoints,11631
+tieq_top_lp,wire_length_um,3.57176e+06
