@@ -84,8 +84,9 @@ trace-compare12 trace-compare12-selftest:
 endif
 
 # Open cycles of every clock gate on the workload, in the own gate bench
-# The simulator exits 0 after an error in a final block too, so a run passes
-# only on exit 0 with both the bench's and the gate bench's pass lines.
+# A run passes only on exit 0 with both the bench's and the gate bench's
+# pass lines, since the gate bench reports from a final block, after which
+# Verilator exits 0 on an error.
 GATES12 = build/lp/gates
 GATES12_OPTIONS = --timescale 1ns/1ps --seed 1 -nospecify -I$(LP_SRC)/tb --threads 1 --build-threads 2
 
