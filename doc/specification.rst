@@ -1090,8 +1090,11 @@ cells, less about 0.1 mW for the new gate cells at each level. The estimate
 takes a gated flop's power as proportional to its clock's open cycles. A
 flop whose input still toggles behind a stopped clock keeps part of its
 internal power, so the true saving of the flops is lower. The clock tree's
-own saving behind closed gates is not counted. Both figures are to be
-replaced by the power checks of the release 1.2 layouts.
+own saving behind closed gates is not counted. The power checks of the
+release 1.2 layouts gave more: 25.54 mW a partition (11.4 mW saved) and
+121.4 mW for the block, with 19.24 mW in the top's own cells (runs lp-part-2
+and lp-top-1, runs/power.rst), because the logic, buffers and memories
+behind the gated registers switch less as well.
 
 Synthesis of the release 1.2 sources keeps every instantiated gate: the
 partition has 21,647 cells with 20 gates and 2,308 flops (release 1.1:

@@ -498,3 +498,12 @@ eco-8 and the tries beside them, with the sign-off runs whole-1 and whole-2
 on eco-8's layout, are in :doc:`eco`, and the release run (commit f49e3d1,
 which passed in one run and made eco-8's layout again) in :doc:`release11`. :download:`tieq_top_eco_hub.png` shows the hub of eco-8
 with the added cells in red, drawn by ``make eco-picture``.
+
+Release 1.2 lays both levels out again from its patched sources under
+``build/lp``. Its build of commit 877e329 with the sign-off runs lp-part-2
+and lp-top-1 and its own checks is in :doc:`release12`, the power by group
+in :doc:`power`, the clock trees of both releases in :doc:`clock_tree`, the
+comparison with release 1.1 at the pins in :doc:`release12_compare`, and the
+runs grt12-1 to grt12-7 that placed the bank anew in
+:doc:`top_lp_global_route`. :download:`tieq_top_lp_routed.png` is its routed
+top, drawn by ``make picture12``.
