@@ -146,3 +146,7 @@ What is not covered
   unknown in release 1.2 until the first hit), as the specification
   expects. This was a probe by hand with a copy of the monitor, and is not
   a target.
+
+The trace comparison and its selftest passed again among the own checks of
+the build of commit 877e329 (runs/release12.rst), with the same 12 runs and
+688,526 cycles alike.
