@@ -544,7 +544,9 @@ ones, and bounds each difference over 50 ps with a written cause.
 Release 1.2
 ===========
 
-Release 1.2 draws less power and is otherwise release 1.1 to the chip: the
+Release 1.2 is commit 7e8deeb, built and signed off from a clean checkout
+by ``make release12`` (runs/release12.rst, section Release run). It draws
+less power and is otherwise release 1.1 to the chip: the
 same outline, the same 318 pins with the same shapes (``make lef-pins12``
 against release 1.0's abstract), the same supplies and clocks, the same
 registers, and ID still reads version 2, so software cannot tell the two
@@ -558,7 +560,7 @@ Power
 On the bench's workload at the typical corner the block draws 121.4 mW
 against 171.7 mW in release 1.1: 25.54 mW in each partition (36.9) and
 19.24 mW in the top's own cells (24.1), from the sign-off runs lp-part-2 and
-lp-top-1 (runs/power.rst). The static IR drop is 1.08% at the top and
+lp-top-1 (runs/power.rst); the release run gave the same figures. The static IR drop is 1.08% at the top and
 0.33% in a partition. The saving comes from clock gates that stop the clock
 of registers that hold no value in use, so the figures hold for traffic like
 the workload's: a partition whose hits and profile loads come more often

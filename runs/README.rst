@@ -500,8 +500,10 @@ which passed in one run and made eco-8's layout again) in :doc:`release11`. :dow
 with the added cells in red, drawn by ``make eco-picture``.
 
 Release 1.2 lays both levels out again from its patched sources under
-``build/lp``. Its build of commit 877e329 with the sign-off runs lp-part-2
-and lp-top-1 and its own checks is in :doc:`release12`, the power by group
+``build/lp``. Its release run (``make release12`` on a clean checkout of
+commit 7e8deeb), the build of commit 877e329 with the sign-off runs
+lp-part-2 and lp-top-1, and its own checks are in :doc:`release12`, the
+power by group
 in :doc:`power`, the clock trees of both releases in :doc:`clock_tree`, the
 comparison with release 1.1 at the pins in :doc:`release12_compare`, and the
 runs grt12-1 to grt12-7 that placed the bank anew in

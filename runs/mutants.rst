@@ -446,3 +446,14 @@ more proved equivalent, and a later ``make release11`` on a clean checkout of
 other figures equal. The gated engine's mutants above (12 and 16) are of the
 kind whose proof ends in one run and not in the next, so the fixed draw of
 the top reads 26 or 27 of 30 by the load alone, both over the bar.
+
+Release 1.2
+===========
+
+Release 1.2's draws ran on its gated sources in the sign-off runs of
+``tieq_part_lp`` and ``tieq_top_lp`` (lp-part-2 and lp-top-1, and again in
+``make release12`` on commit 7e8deeb with the same counts): partition 30 of
+30 and 19 of 20, top 27 of 30 (two more proved equivalent) and 18 of 20.
+Every survivor, with its test or its argument, is in runs/release12.rst
+(sections Partition and Top): the partition's 92, the top's 6, 24 and 29 of
+all modules, and 91 and 103 of the control draw.

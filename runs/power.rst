@@ -16,6 +16,9 @@ Release 1.1's figures are from the sign-off runs of ``make release11`` on a
 clean checkout of f49e3d1 (2026-12-24, runs/release11.rst). Release 1.2's are
 from sign-off run lp-part-2, the whole run of ``tieq_part_lp`` on the build
 of commit 877e329, and lp-top-1, that of ``tieq_top_lp`` (runs/release12.rst).
+``make power-groups12`` on the build of ``make release12`` (commit 7e8deeb),
+after its release runs of both levels, gave every release 1.2 figure below
+again to the microwatt.
 
 Partition
 =========

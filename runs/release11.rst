@@ -133,3 +133,33 @@ CI ran again on a clean clone of commit fcc893d with an empty ``HOME``, from
 DRC: 48 steps passed and none failed, in 36 minutes, over the 30-minute aim
 with the machine shared; the run of a7ec791 above took 24 minutes beside a
 sign-off run.
+
+At release 1.2's commit
+=======================
+
+Release 1.2 adds its own build context beside releases 1.0 and 1.1, so
+``make release11`` ran again on a clean clone of commit 7e8deeb, the release
+1.2 commit, with ``build`` a link to an empty folder, from 13:29:22 to
+14:12:23 UTC on 2026-12-25 (43 minutes, beside the end of ``make release12``
+on another clone and the tiled DRC). It rebuilt release 1.0's databases of
+both levels and the ECO, and ended with
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top_eco: 32 passed; not applicable: rebuilt, faults
+   own checks of release 1.1 passed: eco-frozen eco-diff-selftest eco-overflow
+     eco-overflow-selftest eco-reset-random handoff-eco lef-pins-compare
+     lef-pins-compare-selftest model-compare-eco model-compare-eco-selftest
+     model-compare-shift model-compare-shift-selftest eco-check-withdrawn
+     eco-reset-x eco-reset-x-selftest eco-scan-shift eco-scan-shift-selftest
+     equiv-eco equiv-eco-selftest equiv-eco-constrained
+     equiv-eco-constrained-selftest eco-flat-timing eco-flat-timing-selftest
+   RELEASE PASS 1.1 7e8deeb, ended 2026-12-25 14:12:23
+
+with release 1.1's figures: partition setup +0.247 ns, hold +0.125 ns,
+36.92 mW; ECO'd top setup +0.547 ns, hold +0.119 ns, 171.7 mW, IR 1.21%;
+frozen moved 0, added 419, removed 12, rerouted 1,023; coverage 99.7% and
+99.2%; mutants 27 of 30 (three more proved equivalent) and 19 of 20 at the
+top, 30 of 30 and 18 of 20 in the partition. ``make release`` for release
+1.0 is in runs/release.rst (section At release 1.2's commit).

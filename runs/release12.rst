@@ -4,14 +4,79 @@ Release 1.2 build
 
 Release 1.2's sources are release 1.1's with the patches in ``lp/``, and its
 build runs release 1.0's targets on them under ``build/lp``
-(``make TIEQ_RELEASE=1.2 ...``, flow/lp_context.mk). Both levels were laid
-out again in the main build folder on 2026-12-25, and every stage key of
-that build, recomputed at commit 877e329, matches it, so the build is what
-that commit's files make. Sign-off run lp-part-2 is
+(``make TIEQ_RELEASE=1.2 ...``, flow/lp_context.mk).
+
+Release 1.2 is commit 7e8deeb: ``make release12`` on a clean checkout of it
+with an empty build folder gave RELEASE PASS (section Release run below).
+The sections after it record the earlier build of commit 877e329 in the main
+build folder, whose every stage key, recomputed at that commit, matched it,
+and its whole sign-off runs: lp-part-2 is
 ``signoff run signoff/tieq_part_lp.toml -j 8 --record`` on that build
-(started 08:47 UTC), and lp-top-1 the same for ``tieq_top_lp`` (started
-09:51 UTC). ``make release12`` from a clean
-checkout has not been run yet.
+(started 08:47 UTC on 2026-12-25), and lp-top-1 the same for
+``tieq_top_lp`` (started 09:51 UTC). The release run gave the same figures
+as those runs in every row that both report.
+
+Release run
+===========
+
+``make release12`` on a clean clone of commit 7e8deeb, with ``build`` a link
+to an empty folder, started 2026-12-25 11:50:47 UTC and ended 13:35:39 UTC
+(105 minutes; the machine was shared with the tiled DRC below from 12:16
+and with ``make release11`` from 13:29). It synthesized and laid out both
+levels from release 1.2's sources, wrote their views, ran
+``signoff run --release`` on ``tieq_part_lp`` and then on ``tieq_top_lp``
+with 8 threads, and then every own check of ``make own-checks12``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... synth_cells=21643 ... power_mw=25.541 period_ns=6.666
+     setup_slack_ns=0.22144 hold_slack_ns=0.1147
+   SIGNOFF PASS tieq_top_lp: 31 passed; not applicable: frozen, rebuilt, faults
+   figures: ... synth_cells=6690 ... power_mw=121.4 period_ns=6.666
+     setup_slack_ns=0.48005 hold_slack_ns=0.072888
+   own checks of release 1.2 passed: handoff12 model-compare model-compare-shift
+     lef-pins12 check-withdrawn reset-x reset-x-placed eco-reset-x reset-random
+     scan-shift equiv equiv-routed12 flat-timing top-overflow12
+     top-overflow12-selftest trace-compare12 trace-compare12-selftest
+     gate-cycles12 gate-cycles12-selftest macro-table12
+   RELEASE PASS 1.2 7e8deeb, ended 2026-12-25 13:35:39
+
+Both power goals are met: 25.54 mW for the partition (goal 33.0) and
+121.4 mW for the top with its four partitions (goal 155), each by the
+sign-off's ``goals`` check. The ``record`` checks passed (18 and 19 items):
+every recorded figure matches its row in runs/signoff.csv, which runs
+lp-part-2 and lp-top-1 wrote, within the check's tolerance (equal but for
+the rounding of the partition's wire length). Slack, clocks (port registers within 0.251 ns of the
+mean at slow, slew 126 ps at typical; the top's within 0.143 ns, 82 ps),
+IR drop (0.33% and 1.08%), coverage and the mutant counts are those of the
+tables below. Two notes of the release run are written down here as they
+stand: the ``rtl`` check of the partition compares 212 of its 5,701 points
+(``u_fir.sum[0][10]`` and 211 more) over 20,000 random cycles rather than
+by proof, and that of the top one point of 7,706
+(``u_mse_monitor.high_low[7]``); ``make equiv-routed12`` proves both levels'
+routed netlists equal to release 1.2's sources with the equivalence checker
+in the same run. The kit's extra DRC rules are left out of the top's and the
+partition's release runs at this size, as for releases 1.0 and 1.1; the
+tiled run below stands in for decks 0 and 4 at the top.
+
+The own checks gave what the table under Own checks lists, with one
+difference in the top's global route: the stage's three global routes ended
+6, 0 and 0 tracks over in the release build, where the build of 877e329
+logged 0, 1 and 0, so the last route is clean in both. ``make picture12``,
+``make power-groups12`` and the checks' figures (flat timing, LEF pins,
+trace comparison, gate cycles) gave the same results on the release build as
+on the earlier one: the picture is byte for byte runs/tieq_top_lp_routed.png,
+and the power groups are those of runs/power.rst. ``make clock-tree12`` was
+not run on the release build, since it also reads release 1.1's ECO'd top,
+which ``make release12`` does not build.
+
+The hand-off in ``build/handoff12``: for the partition its GDS, LEF, DEF,
+netlist, database, and Liberty and SPEF at slow, typical and fast; for the
+top its GDS, LEF, DEF, netlist with and without supplies, SDC of both modes,
+SPEF at three corners, and Liberty at three corners for each mode.
+``check-withdrawn`` found the withdrawn memory in none of its 36 files and
+the build's netlists.
 
 Partition
 =========
@@ -113,6 +178,34 @@ and the faulty copy with this change fails the ``gating`` run in the
 simulator at cycle 25 (faulty copies, under Bench). So it is caught by a four-state run but not by the sign-off's
 draw, and no test of the sign-off's bench can catch it.
 
+The control draw of the release run leaves two survivors (lp-top-1 counted
+the same 18 of 20; its survivors' names were not written down). Mutant 103 sticks ``start_coef`` at 1 as the condition that
+loads the bank's coefficient select (``tieq_profile_bank.sv:157``). It is
+mutant 101 of release 1.1's fixed draw, on the same line of a file that
+neither release 1.1 nor release 1.2 changes, and the argument of
+runs/mutants.rst (Release 1.1) holds as written: the select is used once, at
+step 7 of a coefficient read, and is loaded from ``hold_addr``, which does
+not change while a read is under way. Mutant 91 takes the reset of
+``west_valid`` in the output merge (``tieq_out_merge.sv:91``), a register
+that release 1.2 put behind the west return gate. The gate's enable is the
+OR of the two west partitions' ``ret_valid`` and ``west_valid`` itself, so
+while the register holds 1 the gate is open and it loads the partitions'
+``ret_valid``, and while it holds 0 it stays 0 until a partition returns.
+The partitions enter reset one edge after the top's logic (specification,
+Sample-domain reset), so from any start value the register is 0 by the
+second clk_smp edge of the internal reset and stays 0 until the reset ends;
+``rst_smp_n`` is held for at least 8 cycles with the clock running. From
+then on it takes the values it takes with its reset. Its other fields keep
+their reset, and the merge's ``ret_valid`` is read only by the control
+block's counters, the profile bank and the error monitor, which are held in
+the same internal reset while the register may differ. We judge it equivalent. The four-state reset
+bench of the top (``make TIEQ_RELEASE=1.2 eco-reset-x-rtl``) was run on a
+copy of release 1.2's sources with this reset removed, on a scratch folder:
+it passed, as on the true sources (RESET-X PASS, 0 errors in 120 cycles),
+since even from an unknown start the register is 0 after the first edges
+of the reset.
+No test at the pins can tell the two apart.
+
 Bench
 =====
 
@@ -173,8 +266,9 @@ exercised there; ``gating`` exercises them at the pins.
 Own checks
 ==========
 
-Each ran on the same build, ``make TIEQ_RELEASE=1.2 CHECK`` (the list of
-``make own-checks12``), and passed:
+Each ran on the build of 877e329, ``make TIEQ_RELEASE=1.2 CHECK`` (the list
+of ``make own-checks12``), and passed; each passed again in the release run,
+with the same figures except where a row says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +296,8 @@ Each ran on the same build, ``make TIEQ_RELEASE=1.2 CHECK`` (the list of
      - GATES PASS 93 gates over cycles 33 to 11,725 of the workload; fails
        with the wait stage gate forced open
    * - ``top-overflow12`` and selftest
-     - global route 0, 1 and 0 tracks over, the last route clean; fails on
-       release 1.0's top (33)
+     - global route 0, 1 and 0 tracks over (6, 0 and 0 in the release
+       run), the last route clean; fails on release 1.0's top (33)
    * - ``flat-timing``
      - setup +0.208 ns, hold +0.262 ns (func slow), +2.782/+0.049 ns (func
        fast), +0.455/+0.262 and +4.165/+0.049 ns (shift); FLAT-CLOCKS PASS
