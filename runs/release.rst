@@ -111,3 +111,22 @@ holds release 1.1's ECO files beside the frozen ones, from 00:13:42 to
 01:23:10 UTC on 2026-12-25: ``SIGNOFF PASS`` on both levels under the release
 bars, every own check passed, and the same figures as above (top setup
 +0.554 ns, hold +0.104 ns, 171.6 mW). runs/release11.rst has its lines.
+
+At release 1.2's commit
+=======================
+
+``make release`` ran again on a clean checkout of commit 7e8deeb, the
+release 1.2 commit, with ``build`` a link to an empty folder, from 14:12:55
+to 14:49:10 UTC on 2026-12-25 (36 minutes, beside the tiled DRC):
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   own checks passed: handoff model-compare check-withdrawn reset-x reset-x-placed reset-random scan-shift equiv flat-timing correlate cell-counts
+   RELEASE PASS 7e8deeb, ended 2026-12-25 14:49:10
+
+with the figures above: top setup +0.554 ns, hold +0.104 ns, 171.6 mW, IR
+1.21%; flat timing ``func`` slow setup +0.210 ns, fast hold +0.107 ns; the
+top's mutants 27 of 30 (three more proved equivalent) and 19 of 20.
+Release 1.2's files beside release 1.0's leave release 1.0's build as it was.

@@ -162,4 +162,4 @@ with release 1.1's figures: partition setup +0.247 ns, hold +0.125 ns,
 frozen moved 0, added 419, removed 12, rerouted 1,023; coverage 99.7% and
 99.2%; mutants 27 of 30 (three more proved equivalent) and 19 of 20 at the
 top, 30 of 30 and 18 of 20 in the partition. ``make release`` for release
-1.0 is in runs/release.rst (section At release 1.2's commit).
+1.0 at the same commit is in runs/release.rst (section At release 1.2's commit).
