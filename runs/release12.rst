@@ -328,6 +328,10 @@ gate bench, both levels through detailed routing in 2 and 3 minutes, the
 routed checks of both levels and the top's overflow check. Nothing of
 release 1.2 had to move to the release targets.
 
+Again on a clean clone of commit 14a63d0 (the release records after
+7e8deeb) with an empty HOME, from 14:49 to 15:09 UTC on 2026-12-25, beside
+the tiled DRC: 56 passed, 0 failed, in 20 minutes.
+
 Extra-rule DRC in tiled mode
 ============================
 

@@ -64,6 +64,12 @@ DRC::DRCEngine.class_eval(<<'LOCAL_TILES', "_drc_local_tiles.rb", 1)
   end
 LOCAL_TILES""".split("\n")
 
+# The deep copy keeps the kit's hierarchical mode, which the run asks for with
+# run_mode=deep, and only makes the log show how far it went.
+DEEP = """$stdout.sync = true
+verbose(true)
+logger.info("deep copy, #{$threads} thread(s)")""".split("\n")
+
 
 def split(lines):
     """Cut the deck into header and body parts (text, derived layer or rule
@@ -91,6 +97,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--deck", choices=sorted(DECKS), required=True)
     parser.add_argument("--rules", type=int, required=True, help="rules the copy must hold")
+    parser.add_argument("--deep", action="store_true", help="keep the kit's deep mode, without tiles")
     parser.add_argument("kit_deck")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -138,7 +145,7 @@ def main():
             body += text
 
     at = header.index(MODE_LINE) + 1
-    output = header[:at] + TILING + header[at:] + body
+    output = header[:at] + (DEEP if args.deep else TILING) + header[at:] + body
     with open(args.output, "w") as handle:
         handle.write("\n".join(output))
 
