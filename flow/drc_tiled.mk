@@ -78,41 +78,54 @@ drc-tiled-selftest: $(addprefix $(DRC_TILED_DIR)/,$(addsuffix .drc,$(DRC_TILED_D
 	$(foreach deck,$(DRC_TILED_DECKS), \
 	  $(PYTHON) flow/scripts/lyrdb_compare.py --expect-markers $(DRC_TILED_SELFTEST)/flat.lyrdb $(DRC_TILED_SELFTEST)/$(deck).lyrdb || exit 1;)
 
-# The latch-up deck in the kit's deep (hierarchical) mode with several
-# threads, on a copy without tiles. In tiled mode its whole-shape steps run
-# flat, and one of them (the universal drc operation of the deck's
-# interacting helper) had not ended after hours on the whole top. The copy
-# keeps the same two rules and the layers that they need, and only adds log
-# lines. Its selftest runs it on the selftest window and must cover the same
-# area with its markers as the kit's own deck run flat there, once each
-# marker of the deep report is placed at every instance of its cell; the
-# comparison must fail with one of the flat deck's markers left out.
+# Both decks in the kit's deep (hierarchical) mode with several threads, on
+# copies without tiles. In tiled mode the latch-up deck's whole-shape steps
+# run flat, and one of them (the universal drc operation of the deck's
+# interacting helper) had not ended after hours on the whole top; the wells
+# deck ran its 179 rules at about 15 an hour there. The copies keep the same
+# rules and the layers that they need, and only add log lines. A deck's
+# report is made by make drc-deep-DECK, and make drc-deep makes both (with
+# make -j, side by side). The selftest runs each copy on the selftest window,
+# whose markers must cover the same area as the kit's own deck run flat
+# there, once each marker of a deep report is placed at every instance of
+# its cell; the comparison must fail with one of the flat deck's markers
+# left out.
 DRC_DEEP_THREADS ?= 8
+DRC_DEEP_DROP_latchup = LU.c
+DRC_DEEP_DROP_wells = NW.a
 
 $(DRC_TILED_DIR)/%.deep.drc: $(DRC_TILED_KIT) flow/scripts/drc_tiled_deck.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/scripts/drc_tiled_deck.py --deep --deck $* --rules $(DRC_TILED_RULES_$*) $< $@
 	test $$(diff --minimal $< $@ | grep -c '^>') -eq 3
 
-# $(1) GDS, $(2) top cell, $(3) report
-drc_deep_run = rm -f $(abspath $(3)) && cd $(dir $(abspath $(3))) && timeout $(DRC_TILED_MINUTES)m \
-  /usr/bin/time -f "$(notdir $(3)): %e s, %M kB" klayout -b -r $(abspath $(DRC_TILED_DIR))/latchup.deep.drc \
-  -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) -rd log=$(abspath $(3:.lyrdb=.log)) \
-  -rd run_mode=deep -rd threads=$(DRC_DEEP_THREADS) > $(abspath $(3:.lyrdb=.out)) 2>&1
+# $(1) deck, $(2) GDS, $(3) top cell, $(4) report
+drc_deep_run = rm -f $(abspath $(4)) && cd $(dir $(abspath $(4))) && timeout $(DRC_TILED_MINUTES)m \
+  /usr/bin/time -f "$(notdir $(4)): %e s, %M kB" klayout -b -r $(abspath $(DRC_TILED_DIR))/$(1).deep.drc \
+  -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) -rd log=$(abspath $(4:.lyrdb=.log)) \
+  -rd run_mode=deep -rd threads=$(DRC_DEEP_THREADS) > $(abspath $(4:.lyrdb=.out)) 2>&1
 
-.PHONY: drc-latchup-deep drc-latchup-deep-selftest
-drc-latchup-deep: $(DRC_TILED_DIR)/latchup.deep.drc
-	@date -u +'started %F %T UTC'
-	@( $(call drc_deep_run,$(DRC_TILED_GDS),$(DRC_TILED_TOP),$(DRC_TILED_DIR)/latchup_deep.lyrdb) ) \
-	  || echo "latch-up deck in deep mode: klayout ended with $$?"; \
-	tail -1 $(DRC_TILED_DIR)/latchup_deep.out; \
-	$(PYTHON) flow/scripts/lyrdb_count.py $(DRC_TILED_DIR)/latchup_deep.lyrdb; code=$$?; \
-	date -u +'ended %F %T UTC'; exit $$code
+# The target fails with 2 if the deck did not end or left no report, else
+# with 1 on markers. A deep report counts a marker once for its cell.
+.PHONY: drc-deep drc-deep-selftest $(addprefix drc-deep-,$(DRC_TILED_DECKS))
+drc-deep: $(addprefix drc-deep-,$(DRC_TILED_DECKS))
 
-drc-latchup-deep-selftest: $(DRC_TILED_DIR)/latchup.deep.drc $(DRC_TILED_SELFTEST)/flat.lyrdb
-	$(call drc_deep_run,$(DRC_TILED_SELFTEST)/window.gds,drc_window,$(DRC_TILED_SELFTEST)/latchup_deep.lyrdb) || exit 2
-	$(PYTHON) flow/scripts/lyrdb_compare.py --expect-markers --layout $(DRC_TILED_SELFTEST)/window.gds \
-	  $(DRC_TILED_SELFTEST)/flat.lyrdb $(DRC_TILED_SELFTEST)/latchup_deep.lyrdb
-	$(PYTHON) flow/scripts/lyrdb_compare.py --expect-markers --layout $(DRC_TILED_SELFTEST)/window.gds --drop-one LU.c \
-	  $(DRC_TILED_SELFTEST)/flat.lyrdb $(DRC_TILED_SELFTEST)/latchup_deep.lyrdb; test $$? -eq 1
-	@echo "drc-latchup-deep-selftest: the deep copy's markers cover the flat deck's, and a report short of one marker fails"
+$(addprefix drc-deep-,$(DRC_TILED_DECKS)): drc-deep-%: $(DRC_TILED_DIR)/%.deep.drc
+	@date -u +'$*, deep: started %F %T UTC'
+	@( $(call drc_deep_run,$*,$(DRC_TILED_GDS),$(DRC_TILED_TOP),$(DRC_TILED_DIR)/$*_deep.lyrdb) ) \
+	  || echo "$* deck in deep mode: klayout ended with $$?"; \
+	tail -1 $(DRC_TILED_DIR)/$*_deep.out; \
+	$(PYTHON) flow/scripts/lyrdb_count.py $(DRC_TILED_DIR)/$*_deep.lyrdb; code=$$?; \
+	date -u +'$*, deep: ended %F %T UTC'; exit $$code
+
+drc-deep-selftest: $(addprefix $(DRC_TILED_DIR)/,$(addsuffix .deep.drc,$(DRC_TILED_DECKS))) $(DRC_TILED_SELFTEST)/flat.lyrdb
+	$(foreach deck,$(DRC_TILED_DECKS), \
+	  $(call drc_deep_run,$(deck),$(DRC_TILED_SELFTEST)/window.gds,drc_window,$(DRC_TILED_SELFTEST)/$(deck)_deep.lyrdb) \
+	  || exit 2;)
+	$(foreach deck,$(DRC_TILED_DECKS), \
+	  $(PYTHON) flow/scripts/lyrdb_compare.py --expect-markers --layout $(DRC_TILED_SELFTEST)/window.gds \
+	    $(DRC_TILED_SELFTEST)/flat.lyrdb $(DRC_TILED_SELFTEST)/$(deck)_deep.lyrdb || exit 1; \
+	  $(PYTHON) flow/scripts/lyrdb_compare.py --expect-markers --layout $(DRC_TILED_SELFTEST)/window.gds \
+	    --drop-one $(DRC_DEEP_DROP_$(deck)) $(DRC_TILED_SELFTEST)/flat.lyrdb $(DRC_TILED_SELFTEST)/$(deck)_deep.lyrdb; \
+	  test $$? -eq 1 || exit 1;)
+	@echo "drc-deep-selftest: each deep copy's markers cover the flat deck's, and a report short of one marker fails"
