@@ -636,3 +636,15 @@ took, since the top is placed and repaired anew. The sample outputs keep
 1.50 ns of setup and 0.58 ns of hold, 0.21 and 0.31 ns less than in release
 1.1; the cause of that change was not traced, and both stay well inside the
 budgets.
+
+Layout checks
+-------------
+
+The release runs of both levels passed DRC with the kit's deck, LVS,
+antenna and routing on release 1.2's layouts, without the kit's extra
+rules at this size, as for releases 1.0 and 1.1. Of the extra rules at the
+top, the wells deck ended 43 of its rule outputs with no marker, and the
+rest of it and the latch-up deck gave no verdict in KLayout's tiled mode or
+in the kit's deep mode (runs/release12.rst, Extra-rule DRC). The
+partition's whole run lp-part-2 passed every extra deck on its own layout.
+A chip's DRC over the block should include the extra decks.

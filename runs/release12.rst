@@ -351,5 +351,65 @@ The tiled run on the whole ECO'd top of release 1.1 (its GDS unchanged since
 2026-12-24 17:31), with 3 threads, started at 08:30 UTC. At 10:51 it was
 still in the latch-up deck, whose flat operations had logged 34 steps, the
 last one the deck's universal ``drc`` operation at line 890 of the copy,
-which had run since 09:15; no rule had reported. It ends with the session, so it gave no verdict, and
-neither deck has yet run on release 1.2's GDS.
+which had run since 09:15; no rule had reported. It ended with the
+session, so it gave no verdict.
+
+Release 1.2's top
+-----------------
+
+Both decks ran on a copy of the release run's top GDS
+(``build/lp/backend/tieq_top/views/final.gds`` of the build of 7e8deeb,
+SHA-256 46654055...8c28, written at 11:53 UTC and not changed after), each
+deck in a ``make drc-tiled`` of its own, side by side from 12:16 UTC on
+2026-12-25: the wells deck with 3 threads, the latch-up deck with 2. From
+15:10 and 15:23 the same decks ran on the same copy in the kit's deep
+(hierarchical) mode, ``make drc-latchup-deep`` with 8 threads (of commit
+a944ed9; b443fbf renamed it ``make drc-deep-latchup`` with the same command)
+and ``make drc-deep-wells`` with 6: a copy of each deck keeps the kit's deep mode and
+only adds log lines. ``make drc-deep-selftest`` ran both deep copies on the
+selftest window, where the kit's deck run flat found 3,174 markers of the
+wells rules and 52 of LU.c: each deep report, with each marker placed at
+every instance of its cell, covered the same area rule by rule, and the
+comparison failed with one marker of NW.a or of LU.c left out (LU.c1 has
+no marker in the window, so it is not exercised there).
+
+What ended, as of 16:30 UTC, when this was written (the runs went on until
+the session landed):
+
+- Wells deck: the same 43 rule outputs ended in both modes, each with 0
+  markers: NW.a, NW.c, NW.c1, NW.d, NW.d1, NW.e, NW.e1, NW.f, PWB.a to
+  PWB.c, NBL.a, NBLB.a to NBLB.d, Act.c, Act.d, Act.e, AFil.a, AFil.a1,
+  AFil.b, AFil.i, TGO.a to TGO.e, Gat.a3, Gat.a4, Gat.b1, Gat.c (two
+  outputs), Gat.e, Gat.f, GFil.a, GFil.b, GFil.c, GFil.f, GFil.j, pSD.a,
+  pSD.b and pSD.c. The tiled run took 2 h 46 min to get there, the deep run
+  41 minutes. Both then stood in pSD.d (pSD space to N+ active in the
+  p-well), the tiled run since 15:02 and the deep run since 16:04; the other
+  135 rules of the deck had not run.
+- Latch-up deck: no rule ended in either mode. Both stood in the deck's
+  ``ext_interacting`` helper on its second call, which selects the N+ active
+  shapes that touch a butted substrate tie: the tiled run since 12:38, the
+  deep run since 15:16.
+
+The cause is the same in both decks and both modes. A window of 600 by 600
+um of the top (x 2,000 to 2,600 um, y 100 to 700 um), read by KLayout's
+Python module, holds 61,166 merged N+ active shapes, while the merged
+substrate tie strips along the rows reach 4,432 corners within the window
+alone, and across a row of the top they run for millimetres. The helper
+(``ext_interacting``, and in pSD.d the deck's handling of touching edges
+in ``ext_separation``) works through the N+ shapes one by one against the
+strips or the pSD shapes that they touch, so each step scans such a long
+shape again for every one of millions of small ones. Tiles do not help,
+since these steps select whole shapes and run flat in the tiled copy; the
+deep run stalled at the same steps, which fits strips merged across the
+cells of a row (not examined further).
+A copy of the GDS without the SRAMs' contents stopped at the same step, so
+the memories are not the cause.
+
+Both decks are kept open: the 43 rules above found nothing, and the rest
+of deck 0 and all of deck 4 have no verdict on the top. A run that ends
+would need the helpers to test a shape against only the part of a strip
+near it (a change of the kit's rules as written, with a test of its own
+against the kit's deck), or a machine and a session long enough for the
+runs as they stand; neither was done. The partitions' own runs of
+``tieq_part_lp`` with the extra rules (lp-part-2) passed every deck on the
+partition's layout.
