@@ -331,6 +331,9 @@ release 1.2 had to move to the release targets.
 Again on a clean clone of commit 14a63d0 (the release records after
 7e8deeb) with an empty HOME, from 14:49 to 15:09 UTC on 2026-12-25, beside
 the tiled DRC: 56 passed, 0 failed, in 20 minutes.
+And on a clean clone of commit b443fbf (the deep DRC targets added) with an
+empty HOME, from 16:15 to 16:39 UTC, beside the deep and tiled DRC runs: 56
+passed, 0 failed, in 24 minutes.
 
 Extra-rule DRC in tiled mode
 ============================
