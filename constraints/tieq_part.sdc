@@ -9,9 +9,21 @@ if {$mode ni {func shift flow}} {
   error "TIEQ_MODE must be func, shift or flow, not '$mode'"
 }
 
+# Speed grade: g12 for 1.2 GS/s (releases 1.0 to 1.2), g14 for 1.4 GS/s
+if {[info exists ::env(TIEQ_GRADE)]} {
+  set grade $::env(TIEQ_GRADE)
+} else {
+  set grade g12
+}
+if {$grade ni {g12 g14}} {
+  error "TIEQ_GRADE must be g12 or g14, not '$grade'"
+}
+
 # Sample clock
 if {$mode eq "shift"} {
   set smp_period 40.0
+} elseif {$grade eq "g14"} {
+  set smp_period 5.714
 } else {
   set smp_period 6.666
 }
