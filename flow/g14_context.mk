@@ -21,7 +21,8 @@ override PART_VIEWS_DIR = build/g14/backend/tieq_part/views
 # Partition: the planned clock tree, planned again for the history read
 override PART_BACKEND_CONFIG = flow/tieq_part_g14/backend.mk
 override PART_CTS_FILES = flow/tieq_part/config.mk flow/tieq_part/backend.mk flow/scripts/part_cts.tcl \
-  flow/tieq_part_lp/backend.mk flow/tieq_part_g14/backend.mk $(wildcard flow/scripts/part_clock_plan*.tcl)
+  flow/tieq_part_lp/backend.mk flow/tieq_part_g14/backend.mk flow/scripts/part_tree_g14.tcl \
+  $(wildcard flow/scripts/part_clock_plan*.tcl)
 
 # Top: the new partition's views
 export TOP_PARTITION_VIEWS = $(CURDIR)/build/g14/backend/tieq_part/views
@@ -52,7 +53,7 @@ override ECO_TOP_VIEWS = build/g14/backend/tieq_top/views
 override ECO_TOP_RESULTS = build/g14/backend/tieq_top/results/ihp-sg13g2/tieq_top/base
 override ECO_TOP_AFTER = build/g14/backend/tieq_top/final.done
 override ECO_SIGNOFF = build/signoff/tieq_top_g14
-override MODEL_COMPARE_SIGNOFF = build/signoff/tieq_top_g14
+override MODEL_COMPARE_SIGNOFF = $(or $(G14_MODEL_COMPARE_SIGNOFF),build/signoff/tieq_top_g14)
 
 # Own benches: the patched testbench and model
 override RESET_RANDOM_BENCH = $(G14_SRC)/model/tieq_model.sv $(G14_SRC)/tb/tieq_tb.sv tests/reset_random/tieq_reset_check.sv
