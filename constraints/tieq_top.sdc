@@ -28,6 +28,11 @@ if {$mode eq "shift"} {
   set smp_period 6.666
 }
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
+if {$grade eq "g14"} {
+  set smp_bound 5.714
+} else {
+  set smp_bound 6.666
+}
 set_clock_uncertainty -setup 0.2 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
@@ -151,7 +156,7 @@ if {$mode eq "shift"} {
   # rst_smp_n is asynchronous and enters through tieq_reset_sync, so it has
   # no input delay. Its delay is bounded by one clk_smp period, and it keeps no
   # hold check since the synchronizer samples it at any time.
-  set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_smp_n]
+  set_max_delay $smp_bound -ignore_clock_latency -from [get_ports rst_smp_n]
   # Held together with the bound above
   set_false_path -hold -from [get_ports rst_smp_n]
 }
@@ -160,8 +165,25 @@ if {$mode eq "shift"} {
 # clk_smp and hclk are asynchronous. Data crosses only while held, behind a
 # synchronized request or acknowledge in tieq_sync, so each crossing is bounded
 # by one clk_smp period, and no hold check applies.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks hclk]
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_smp]
+set_max_delay $smp_bound -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks hclk]
+set_max_delay $smp_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_smp]
 # Held together with the two bounds above
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_smp]
+
+# Profile bank read, grade g14
+# The bank's macros sample a read at one edge and its read register loads two
+# edges later, with no macro edge enabled in between and the address held, so
+# the read data has two periods (the specification, Release 2.0, Profile
+# bank). The testbench asserts those conditions on every bank read. The
+# macros' read data pins feed the read register alone, and naming them keeps
+# the exception when the layout swaps the register for a scan flop. Shift
+# opens the bank's gates at every edge, so the exception stays out of it.
+if {$grade eq "g14" && $mode ne "shift"} {
+  set bank_clocks [get_pins u_profile_bank.g_macro*.u_sram.u_mem/A_CLK]
+  set bank_read_data [get_pins u_profile_bank.g_macro*.u_sram.u_mem/A_DOUT*]
+  # Read data captured at the second edge after the sampling edge
+  set_multicycle_path 2 -setup -from $bank_clocks -through $bank_read_data
+  # Its hold stays checked against the sampling edge
+  set_multicycle_path 1 -hold -from $bank_clocks -through $bank_read_data
+}
