@@ -546,5 +546,6 @@ flat-clocks-selftest:
 -include flow/release20.mk
 -include flow/drc_tiled.mk
 -include flow/clock_report12.mk
+-include flow/clock_report20.mk
 -include tools/sim12.mk
 -include tools/equiv12.mk
