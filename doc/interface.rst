@@ -156,8 +156,8 @@ signal at the partition's pin.
    * - ``prof_valid``, ``prof_phase``, ``prof_data[24*TAPS-1:0]``
      - in
      - 194
-     - in cycle R+2: the profile word of phase 2q + ``prof_phase``, written
-       into its accumulators at edge R+4
+     - in cycle R+2 (R+3 in release 2.0): the profile word of phase 2q +
+       ``prof_phase``, written into its accumulators at edge R+4 (R+5)
    * - ``coef_valid``, ``coef_phase``, ``coef_tap[2:0]``
      - in
      - 5
@@ -216,9 +216,9 @@ served.
      - ID
      - RO
      - hclk
-     - 0x5445_02nn
-     - bits 31 to 16 0x5445, bits 15 to 8 version (2 in releases 1.1 and
-       1.2, 1 in release 1.0), bits 7 to 0 TAPS
+     - 0x5445_03nn
+     - bits 31 to 16 0x5445, bits 15 to 8 version (3 in release 2.0, 2 in
+       releases 1.1 and 1.2, 1 in release 1.0), bits 7 to 0 TAPS
    * - 0x0004
      - CTRL
      - RW
@@ -453,3 +453,48 @@ because software sees no difference. The release lowers power with clock
 gates that are open in every cycle in which a register behind them must
 take a value, so the gates are invisible at the ports (see the
 specification, Release 1.2 power).
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.4 GS/s grade: ``clk_smp`` runs at 175 MHz (5.714 ns)
+and ``hclk`` stays at 75 MHz. The ports, their edges and the address map
+are those of release 1.2, and ID reads version 3, so that software can tell
+the grade. The handshake rules above hold unchanged. What changes is the
+number of cycles that some responses take, because the profile bank reads
+its macros in two cycles and the filter multiplies by a copy of its taps
+(see the specification, Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Release 1.2
+     - Release 2.0
+   * - Adaptation loop, as the testbench counts it
+     - 8 cycles
+     - 9 cycles
+   * - Profile load, as the testbench counts it
+     - 3 cycles
+     - 4 cycles
+   * - Hold of a load taken in cycle T
+     - T to T+19, rearmed at edge T+20
+     - T to T+27, rearmed at edge T+28
+   * - Acknowledge of a bank word read taken in cycle T
+     - edge T+3
+     - edge T+4
+   * - Next access after a bank read taken in T0, after an AHB reset
+     - T0+4
+     - T0+5
+   * - ``out_data`` shows a phase released by ADAPT_MASK in cycle T
+     - from T+12
+     - from T+13
+   * - Coefficient read, bank word write, register access
+     - as in release 1.2
+     - unchanged
+
+At the partition's pins the profile word arrives in cycle R+3 for a read
+request registered in cycle R, and is written into the phase's accumulators
+and its tap copy at edge R+5. Every other partition pin keeps its cycle: a
+readout request in cycle k returns in cycle k+2, and a hit's error or skip
+in cycle c+6.

@@ -1146,3 +1146,274 @@ registers. The bound of the partition port budgets above then holds at both
 corners in both modes: in ``make flat-timing`` (runs/release12.rst) the latest launch into a
 partition is 0.29 ns after its mean at the slow corner, and no capture is
 more than 0.16 ns early.
+
+Release 2.0: the 1.4 GS/s grade
+===============================
+
+Release 2.0 runs the same eight-way converter at 1.4 GS/s, so ``clk_smp``
+runs at 175 MHz (5.714 ns), still the converter clock divided by eight. It
+is a drop-in for the same chip floorplan: the function, the top pins and
+their edges, the outline of both levels, the power grid, the routing layers,
+the 22 SRAMs and ``TAPS`` = 8 stay as released, and so do the registers and
+their addresses. ID reads version 3, so that software can tell the grade.
+Its sources are release 1.2's with the patches in ``g14/``, which make
+applies after those of ``eco/`` and ``lp/`` to a copy under the build
+folder, so it keeps release 1.2's clock gates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``clk_smp`` in ``func``
+     - 5.714 ns
+     - 0.2 ns, 0.05 ns
+   * - ``clk_smp`` in ``shift``
+     - 40 ns
+     - 0.2 ns, 0.05 ns
+   * - ``hclk``
+     - 13.333 ns (75 MHz), in both grades
+     - 0.4 ns, 0.05 ns
+
+The constraints take the grade from ``TIEQ_GRADE`` (``g12`` or ``g14``).
+Both corners carry 5% OCV, and every other budget of the earlier releases
+holds. The testbench gives ``hclk`` its own period, so a 5.714 ns sample
+clock does not drag the AHB clock to 87.5 MHz.
+
+Memory reads
+------------
+
+A macro read cannot fit one cycle at the slow corner from a clock balanced
+with its read register. The single-port macro's Liberty gives 5.02 to
+5.44 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner and the two-port
+macro's 5.3 to 5.5 ns from ``B_CLK``, against 5.714 - 0.2 ns of uncertainty
+- 0.36 ns of scan-flop setup = 5.15 ns. The read design is fixed per memory.
+
+Profile bank
+~~~~~~~~~~~~
+
+The bank reads in two cycles. The request register is loaded at edge R and
+holds the address and write data for cycles R and R+1. The macros' enables
+are high in cycle R only, so edge R+1 samples the request and edge R+2
+starts nothing. The read register at the macro pins loads only at edge R+3,
+and the next request is registered at edge R+2 at the earliest, so no other
+access is sampled between the sampling edge and the load. Reads are
+therefore spaced by two cycles.
+
+The constraints carry this as a multicycle path of 2 (setup) and 1 (hold)
+from the bank macros' clock pins to the bank's read registers alone. The
+setup check then falls at edge R+3, two periods after the sampling edge
+(11.43 - 0.2 - 0.33 = 10.9 ns against at most 5.71 ns of output delay with
+OCV), and the hold check stays at the sampling edge, where the macro's
+output delay (at least 1.9 ns at the fast corner) covers the read
+register's hold. An enabled macro edge at R+2 would start a second access
+whose output could change within the read register's window at R+3 while
+the exception hides it, so the testbench asserts on every bank read that no
+macro edge is enabled between the sampling edge and the load, that the
+address and write data are steady in cycles R and R+1, and that no other
+access is sampled in between.
+
+History
+~~~~~~~
+
+The history keeps its one-cycle read, so every hit keeps the release 1.2
+latency up to the accumulator. The partition's tree leads the macros'
+``B_CLK`` pins over the read registers that they feed: at the slow corner
+the read needs 5.714 - 0.2 - 0.36 + lead >= 5.5 ns of output delay with
+OCV, so a lead of at least 0.65 ns, against release 1.2's tree, which gives
+about none. The tree hangs the read gate on a buffer of its own at the
+clock pin, drives the macros from it through one leaf cell a channel, and
+delays every register until it lags the macro clock by 0.85 ns on average
+(see Partition clock plan, release 2.0). A trial on release 1.2's placed
+partition (runs/trial_tree20.rst, run trial-20, global-route parasitics)
+gave a lead of 0.98 ns on average and 0.91 ns at the worst pair, read setup
+slack +0.19 ns at the slow corner where release 1.2's tree gave -0.55 ns,
+and read hold slack +1.40 ns at the fast corner, where the lead falls to
+0.34 ns against at least 1.9 ns of output delay. The macros' own inputs
+come from registers clocked after them and keep 0.74 ns (port B) and
+1.26 ns (port A) of setup at the slow corner and 0.09 ns of hold at the
+fast corner in that trial.
+
+Had the trial failed, the history would have taken the bank's two-cycle
+read, and every hit would then have been padded to the latency of a queued
+second hit (loop 10), since an unpadded first hit would put two errors on
+one return bus in one cycle.
+
+Cycle timing
+------------
+
+The lane-to-output latency stays 8 cycles, with the table of Lane to output
+unchanged. The adaptation loop grows from 8 to 9 cycles (limit 11) and the
+profile load from 3 to 4 (limit 5).
+
+Adaptation loop
+~~~~~~~~~~~~~~~
+
+The filter now reads a copy of the taps that sits beside its multipliers,
+so the accumulators no longer drive the multipliers across the partition.
+The copy takes a phase's accumulators one cycle after they are written, and
+every hit has the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - c to c+7
+     - top, partition
+     - as in release 1.2: capture, pairing, partition input, history read,
+       error, product and rounded shift
+   * - c+8
+     - lms
+     - accumulator written
+   * - c+9
+     - fir
+     - tap copy written; the filter uses the new tap in cycle c+9
+
+So the first output sample that uses the new taps of a hit captured in
+cycle c is that of vector c+6, seen on ``out_data`` in cycle c+14, and the
+testbench's loop figure is c+14 - 5 - c = 9. The error of the hit still
+reaches the top's return register in cycle c+7, so the error monitor and
+its windows keep their timing. A phase released by an ADAPT_MASK write taken
+in cycle T shows its first step on ``out_data`` from cycle T+13 at the
+earliest.
+
+Profile load
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - R
+     - bank
+     - read request register, enables high in cycle R only
+   * - R+1
+     - bank
+     - macros sample the address
+   * - R+3
+     - bank channel
+     - read register at the macro pins loads, two cycles after sampling
+   * - R+4
+     - partition input
+     - registered inside the boundary
+   * - R+5
+     - lms, fir
+     - the phase's accumulators and its tap copy written; the filter uses
+       them in cycle R+5
+
+The read request of phase k is R = T+8+2k. The first output sample that
+uses the loaded taps of phase 0 is that of vector R+2, seen on ``out_data``
+in cycle R+10, and the testbench's load figure is R+10 - 6 - (T+8) = 4.
+
+Sequencer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Hold in force
+     - Steps
+   * - Load of bin b
+     - cycles T to T+27
+     - bank read requests for phases 0 to 7 in cycles T+8, T+10 to T+22;
+       phase k's accumulators and tap copy written at edge T+13+2k; epoch
+       flips and the read side is rearmed at edge T+28
+   * - Store to bin b
+     - cycles T to T+15+8 x TAPS
+     - as in release 1.2
+   * - Coefficient read
+     - cycles T to T+15
+     - as in release 1.2: one readout in cycle T+8, value ready in T+11
+   * - Bank word read
+     - none
+     - request in T, read register at T+3, data ready one cycle later than
+       in release 1.2
+   * - Bank word write
+     - none
+     - as in release 1.2
+
+A load, a store and a coefficient read still wait eight cycles after their
+hold begins: the last hit captured before the hold writes its accumulator
+at edge T+7 and its tap copy at T+8, before any readout or load touches
+them. The bank's clock gate is open from T-1 to T+27 for a load and to T+3
+for a bank word read. After an AHB reset, an access that the sample side
+took before the reset runs to its end: after a bank read taken in cycle T0
+the next access is taken in cycle T0+5.
+
+Partition port budgets
+----------------------
+
+The budgets stay as in release 1.0 in ns: 3.5 ns of input delay and 4.0 ns
+of output delay on every data port, counted from the partition's mean
+register arrival, with the scan and shift budgets unchanged. At 5.714 ns
+the input budget leaves the partition 5.714 - 3.5 - 0.2 = 2.0 ns from its
+pin to its input register, and the output budget leaves it 1.5 ns from a
+register's clock edge to its pin. Both are short paths, since every input
+goes to a register before any logic and every output comes from a
+register. The top keeps what it had: the longest strip wire, the south
+band's 3.7 mm profile path, is estimated at 2.7 ns at the slow corner, so a
+launching top register has 3.5 - 0.4 (clock to output) - 2.7 = 0.4 ns for a
+late clock, and a capturing one 4.0 - 2.7 - 0.3 (setup) = 1.0 ns for an
+early clock. The bound of the flat-timing clock report is therefore the
+same as before: a top register on a partition port path launches at most
+0.4 ns later and captures at most 1.0 ns earlier than the partition's mean
+register arrival, at the slow and fast corners in both modes.
+
+On the first release 2.0 layout (``make TIEQ_RELEASE=2.0 flat-timing``)
+the latest launch is 0.257 ns after the partition's mean at the slow corner
+and the earliest capture 0.012 ns before it; at the fast corner every top
+register on a port path is at or before the mean, by at most 0.127 ns.
+Flat timing gives setup +0.110 ns and hold +0.335 ns at the slow corner and
+hold +0.055 ns at the fast corner in ``func``.
+
+Partition clock plan, release 2.0
+---------------------------------
+
+Release 1.2's plan is kept, with the history's read lead added
+(``flow/scripts/part_tree_g14.tcl``, settings in
+``flow/tieq_part_g14/backend.mk``). A gate that clocks memories is taken as
+a read gate and hangs on a buffer of its own at the clock pin. One leaf cell
+a channel drives the facing ``B_CLK`` pins from it, and the read registers
+behind the same gate get their own leaf levels behind delay stages. Delay
+stages in front of the other root buffers set every register to the later
+of a 1.47 ns floor and the memory clock plus the 0.85 ns read lead, compared
+as late arrivals at the slow corner. The 0.85 ns mean lead keeps 0.2 ns
+above the 0.65 ns that the read needs, for the spread of the read registers
+and memory clocks and for the derate.
+
+The memories' clock cannot come earlier than about 0.85 ns at the slow
+corner: a single buffer driving all four ``B_CLK`` pins reached them at
+0.70 ns but broke the 150 ps slew limit at the far pair. The registers
+therefore sit at about 1.8 ns rather than the planned 1.4 ns. On the routed
+partition (runs/clock_tree20.rst, ``make clock-tree20``) the tree has 490
+cells in 8 to 12 levels and 94 mm of routed wire, against release 1.2's
+399 cells in 5 to 6 levels and 87 mm. The registers see 1.71 to 2.07 ns at
+the slow corner (mean 1.80 ns), the port registers 1.74 to 1.86 ns, and the
+memory clock pins 0.84 to 1.36 ns. Skew over the registers is 0.36 ns at
+slow and the largest sink slew 77 ps.
+
+Top clock tree, release 2.0
+---------------------------
+
+The top's tree is built as in release 1.2 against the partitions' new
+insertion, and the step after the tree delays each partition's clock pin
+until the partition's mean register arrival meets the top's register mean.
+With the deeper partition tree the partition clock pins now sit at 1.25 to
+1.27 ns at the slow corner (1.75 to 1.85 ns in release 1.2). The tree has
+689 cells in 27 to 34 levels from the port to a register and 88 mm of wire,
+with the top's registers at 3.04 ns mean at the slow corner, against
+release 1.2's 758 cells in 27 to 33 levels and 2.94 ns. The depth is that
+of the long trunk along the strip and the hub's local tree, as before. The
+top's paths into and out of the partitions close with the partitions'
+timing views in the first layout (setup +0.189 ns at the slow corner), so
+the depth does not limit them, and the distribution along the strip is
+kept.
