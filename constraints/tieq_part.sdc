@@ -74,6 +74,15 @@ if {$mode eq "shift"} {
   # recovery and removal are timed like any data input.
   set_input_delay {*}$smp_outside -max 3.5 $data_inputs
   set_input_delay {*}$smp_outside -min 0.0 $data_inputs
+  if {$grade eq "g14"} {
+    # At 5.714 ns the strip's wires take more of the period than the
+    # partition's input registers need, so the top gets 3.8 ns, and 4.4 ns
+    # on the profile word from the bank's read register. The reset keeps
+    # 3.5, and prof_valid 3.8, since it opens the load gate, whose clock
+    # comes 0.9 ns before the registers'.
+    set_input_delay {*}$smp_outside -max 3.8 [get_ports {part_id* lane_data* hist_* ref_* cfg_* coef_* prof_valid}]
+    set_input_delay {*}$smp_outside -max 4.4 [get_ports {prof_phase prof_data*}]
+  }
   set_output_delay {*}$smp_outside -max 4.0 $data_outputs
   set_output_delay {*}$smp_outside -min 0.0 $data_outputs
 
