@@ -368,3 +368,127 @@ lp-top-1 that of ``tieq_top_lp`` (runs/release12.rst).
      - The bank is placed anew (Havel-TIEQ floorplan document, Release 1.2).
      - ``make top-overflow12`` (0 tracks); its selftest fails on release
        1.0's top
+
+Release 2.0: the 1.4 GS/s grade
+===============================
+
+The plan of release 2.0 (``clk_smp`` at 5.714 ns, the memories' read
+designs, a longer loop and load, the partition's tree planned for the
+history's read lead) was reviewed before the specification was written,
+cases H1 to H7. The project's changes to the plan were then reviewed by one
+more reviewer before the release was built, cases V1 to V7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - H1
+     - A queued second hit with a two-cycle history read puts two errors on
+       one return bus in one cycle.
+     - serious
+     - The history keeps a one-cycle read with a led macro clock, so every
+       hit keeps one latency (the trial of H3 closed).
+     - runs/trial_tree20.rst; the bench assertion of at most one return
+       strobe a bus and one squarer input a cycle (``g14/checks.patch``)
+   * - H2
+     - Enables held for both cycles of a two-cycle bank read start a second
+       access at the middle edge, which the multicycle path hides.
+     - serious
+     - Enables high in cycle R only, address and write data held for R and
+       R+1, read register loaded at R+3 under its own gate.
+     - bench assertions of the three conditions on every bank read
+       (``g14/checks.patch``); the exception's written reason in
+       ``constraints/tieq_top.sdc``
+   * - H3
+     - A tree of about 1.0 ns cannot lead the history macros by 0.65 ns.
+     - minor
+     - Tree planned with the read gate at the clock pin and the registers
+       delayed; tried on release 1.2's placement first.
+     - runs/trial_tree20.rst (lead 0.98 ns, read +0.19 ns at slow); slack
+       and clocks checks of ``tieq_part_g14``
+   * - H4
+     - The bank's 142 failing endpoints look too few for 192 read bits.
+     - minor
+     - Not a fault (the old top tree led the bank macros); the two-cycle
+       read makes it moot.
+     - slack check of ``tieq_top_g14``: the multicycle covers the 192 read
+       register endpoints
+   * - H5
+     - The power estimate for 175 MHz.
+     - minor
+     - Measured figures of release 1.2 scaled, and measured again on the
+       2.0 layout.
+     - power and IR checks of both 2.0 configurations; runs/power.rst
+   * - H6
+     - The read design must be fixed before the specification.
+     - minor
+     - The bank's two-cycle read fixed first, the history's one-cycle read
+       after the trial, then the specification.
+     - the specification's cycle tables, the model patch and the bench
+   * - H7
+     - CI does not fit 30 minutes with two full two-level layouts.
+     - minor
+     - The layouts of releases 1.0 (with its ECO) and 1.2 move to their
+       release targets; their benches, synthesis and gate bench stay.
+     - the recorded CI time
+   * - V1
+     - The top's side of the 3.5 ns partition input budget is broken on the
+       profile bus: the bank's read register reaches the farthest
+       partition's ``prof_data`` pins 4.18 ns after its mean, and 45 input
+       pins exceed 3.5 ns. Flat timing closes only on slack that the
+       partition does not use.
+     - serious
+     - Budgets derived again from the measured strip delays: 4.4 ns on the
+       profile word, 3.8 ns on the other data inputs, 3.5 ns on the reset
+       (specification, Release 2.0, Partition port budgets).
+     - slack check of ``tieq_part_g14`` with the new budgets; flat timing
+   * - V2
+     - The bank-read assertions promised by the specification and the
+       constraints were in no committed patch, and a missing patch was
+       skipped silently by make.
+     - minor
+     - The patches are listed by name in ``flow/release20.mk``, so a
+       missing one stops the build; each assertion is seen to fail once on
+       a broken copy.
+     - the assertion selftests (``g14/README.rst``)
+   * - V3
+     - The specification gave no open cycles for the new gates.
+     - minor
+     - Rows added (specification, Gates and their open cycles, release 2.0).
+     - gate bench of release 2.0
+   * - V4
+     - Edge counts after an AHB reset assumed hclk at exactly twice the
+       sample period.
+     - minor
+     - Restated for 5.714 ns (fifth or sixth clk_smp edge after edge A).
+     - the bench's AHB reset runs
+   * - V5
+     - The read-lead arithmetic did not add up (0.35 ns, not 0.65 ns).
+     - minor
+     - Rewritten with the derate on the macro's output delay.
+     - routed read slack of ``tieq_part_g14``
+   * - V6
+     - The interface's ADAPT_MASK row gave T+6 for the filter's taps.
+     - minor
+     - Release 2.0 row added: the copy changes at T+7.
+     - the bench's mask checks
+   * - V7
+     - ``g14/README.rst`` had no row for the checks patch, and a comment
+       said a copy gate opens only before a change of the taps.
+     - minor
+     - Row added, comment corrected.
+     - none needed
+
+The reviewer also checked and found sound: the multicycle path covers
+exactly the 192 read register endpoints (setup +4.77 ns and hold +4.20 ns
+at slow, +8.89 ns and +1.52 ns at fast, on the first layout); the bank's
+enables, address hold and read register load; the cycle counts of the
+specification, the interface description, the RTL, model and bench
+patches; the LMS rounding as the adder's carry, bit for bit against the
+specification's step formula over every product, MU_SHIFT 0 to 15 and
+both 24-bit limits; the filter's split rounding; the tap copy against
+steps, loads, resets and coefficient reads.

@@ -489,6 +489,10 @@ its macros in two cycles and the filter multiplies by a copy of its taps
    * - ``out_data`` shows a phase released by ADAPT_MASK in cycle T
      - from T+12
      - from T+13
+   * - ADAPT_MASK write taken in cycle T: the last hit captured before it
+       writes its accumulators at edge T+6
+     - the filter's taps change at T+6
+     - the filter's taps (the copy) change at T+7
    * - Coefficient read, bank word write, register access
      - as in release 1.2
      - unchanged

@@ -1222,13 +1222,193 @@ History
 
 The history keeps its one-cycle read, so every hit keeps the release 1.2
 latency up to the accumulator. The partition's tree leads the macros'
-``B_CLK`` pins over the read registers that they feed: at the slow corner
-the read needs 5.714 - 0.2 - 0.36 + lead >= 5.5 ns of output delay with
-OCV, so a lead of at least 0.65 ns, against release 1.2's tree, which gives
-about none. The tree hangs the read gate on a buffer of its own at the
+``B_CLK`` pins over the read registers that they feed. At the slow corner
+the read data comes 5.5 ns after ``B_CLK`` at worst, 5.78 ns with the 5%
+late derate, and the read register needs it 0.2 ns (uncertainty) and
+0.36 ns (scan-flop setup) before its edge, so 5.714 + lead >= 5.78 + 0.56,
+a lead of at least 0.62 ns, which the plan rounds to 0.65 ns. Release 1.2's
+tree gives about none. The tree hangs the read gate on a buffer of its own at the
 clock pin, drives the macros from it through one leaf cell a channel, and
 delays every register until it lags the macro clock by 0.85 ns on average
 (see Partition clock plan, release 2.0). A trial on release 1.2's placed
+partition (runs/trial_tree20.rst, run trial-20, global-route parasitics)
+gave a lead of 0.98 ns on average and 0.91 ns at the worst pair, read setup
+slack +0.19 ns at the slow corner where release 1.2's tree gave -0.55 ns,
+and read hold slack +1.40 ns at the fast corner, where the lead falls to
+0.34 ns against at least 1.9 ns of output delay. The macros' own inputs
+come from registers clocked after them and keep 0.74 ns (port B) and
+1.26 ns (port A) of setup at the slow corner and 0.09 ns of hold at the
+fast corner in that trial.
+
+Had the trial failed, the history would have taken the bank's two-cycle
+read, and every hit would then have been padded to the latency of a queued
+second hit (loop 10), since an unpadded first hit would put two errors on
+one return bus in one cycle.
+
+Cycle timing
+------------
+
+The lane-to-output latency stays 8 cycles, with the table of Lane to output
+unchanged. The adaptation loop grows from 8 to 9 cycles (limit 11) and the
+profile load from 3 to 4 (limit 5).
+
+Adaptation loop
+~~~~~~~~~~~~~~~
+
+The filter now reads a copy of the taps that sits beside its multipliers,
+so the accumulators no longer drive the multipliers across the partition.
+The copy takes a phase's accumulators one cycle after they are written, and
+every hit has the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - c to c+7
+     - top, partition
+     - as in release 1.2: capture, pairing, partition input, history read,
+       error, product and rounded shift
+   * - c+8
+     - lms
+     - accumulator written
+   * - c+9
+     - fir
+     - tap copy written; the filter uses the new tap in cycle c+9
+
+So the first output sample that uses the new taps of a hit captured in
+cycle c is that of vector c+6, seen on ``out_data`` in cycle c+14, and the
+testbench's loop figure is c+14 - 5 - c = 9. The error of the hit still
+reaches the top's return register in cycle c+7, so the error monitor and
+its windows keep their timing. A phase released by an ADAPT_MASK write taken
+in cycle T shows its first step on ``out_data`` from cycle T+13 at the
+earliest.
+
+Profile load
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - R
+     - bank
+     - read request register, enables high in cycle R only
+   * - R+1
+     - bank
+     - macros sample the address
+   * - R+3
+     - bank channel
+     - read register at the macro pins loads, two cycles after sampling
+   * - R+4
+     - partition input
+     - registered inside the boundary
+   * - R+5
+     - lms, fir
+     - the phase's accumulators and its tap copy written; the filter uses
+       them in cycle R+5
+
+The read request of phase k is R = T+8+2k. The first output sample that
+uses the loaded taps of phase 0 is that of vector R+2, seen on ``out_data``
+in cycle R+10, and the testbench's load figure is R+10 - 6 - (T+8) = 4.
+
+Sequencer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Hold in force
+     - Steps
+   * - Load of bin b
+     - cycles T to T+27
+     - bank read requests for phases 0 to 7 in cycles T+8, T+10 to T+22;
+       phase k's accumulators and tap copy written at edge T+13+2k; epoch
+       flips and the read side is rearmed at edge T+28
+   * - Store to bin b
+     - cycles T to T+15+8 x TAPS
+     - as in release 1.2
+   * - Coefficient read
+     - cycles T to T+15
+     - as in release 1.2: one readout in cycle T+8, value ready in T+11
+   * - Bank word read
+     - none
+     - request in T, read register at T+3, data ready one cycle later than
+       in release 1.2
+   * - Bank word write
+     - none
+     - as in release 1.2
+
+A load, a store and a coefficient read still wait eight cycles after their
+hold begins: the last hit captured before the hold writes its accumulator
+at edge T+7 and its tap copy at T+8, before any readout or load touches
+them. The bank's clock gate is open from T-1 to T+27 for a load and to T+3
+for a bank word read. After an AHB reset, an access that the sample side
+took before the reset runs to its end: after a bank read taken in cycle T0
+the next access is taken in cycle T0+5.
+
+Partition port budgets
+----------------------
+
+Every partition input still goes to a register before any logic and every
+output comes from a register, but at 5.714 ns the strip's wires take a
+larger share of the period. On the first release 2.0 layout the top's
+side of the profile bus, from the bank's read register to a partition pin,
+takes 3.05 to 3.85 ns at the slow corner (1.08 ns of clock to output from
+the bank's read register and up to 2.8 ns of buffered wire in the south
+band), and reaches the farthest partition 4.18 ns after its mean register
+arrival. Other inputs reach their pins up to 3.62 ns after it. The
+partition's input paths need under 1 ns (0.60 ns from pin to register and
+0.32 ns of setup on the profile bus), so the budgets move toward the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+   * - ``prof_phase``, ``prof_data``
+     - 4.4 ns
+     - -
+   * - ``rst_smp_n``
+     - 3.5 ns
+     - -
+   * - every other data input and output
+     - 3.8 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func``, every port in ``shift``
+     - as before
+     - as before
+
+The partition then has 1.1 ns from a profile pin to its register, 1.7 ns
+from any other input pin and 1.5 ns from a register's clock edge to an
+output pin. ``rst_smp_n`` keeps 3.5 ns, because its recovery paths fan out
+to every register behind the partition's reset register. ``prof_valid``
+stays with the other inputs at 3.8 ns: it opens the load gate, whose clock
+pin sits about 0.9 ns before the registers' mean, and at 4.4 ns that enable
+missed by 0.195 ns on the first layout with these budgets.
+
+The offset bound of the flat-timing clock report stays as before: a top
+register on a partition port path launches at most 0.4 ns later and
+captures at most 1.0 ns earlier than the partition's mean register arrival,
+at the slow and fast corners in both modes. For the lane and control inputs
+3.8 - 0.4 (clock to output) - 2.7 (wire) leaves 0.7 ns, and for the
+profile bus 4.4 - 1.08 - 2.8 leaves 0.5 ns, so 0.4 ns covers both. On the
+output side 4.0 - 2.7 - 0.3 (setup) still leaves 1.0 ns.
+
+On the first release 2.0 layout (``make TIEQ_RELEASE=2.0 flat-timing``)
+the latest launch is 0.257 ns after the partition's mean at the slow corner
+(the bank's read register) and the earliest capture 0.012 ns before it; at
+the fast corner every top register on a port path is at or before the
+mean, by at most 0.127 ns. Flat timing gives setup +0.110 ns and hold
++0.335 ns at the slow corner and hold +0.055 ns at the fast corner in
+``func``.
+
+Partition clock plan, release 2.0). A trial on release 1.2's placed
 partition (runs/trial_tree20.rst, run trial-20, global-route parasitics)
 gave a lead of 0.98 ns on average and 0.91 ns at the worst pair, read setup
 slack +0.19 ns at the slow corner where release 1.2's tree gave -0.55 ns,
@@ -1417,3 +1597,53 @@ top's paths into and out of the partitions close with the partitions'
 timing views in the first layout (setup +0.189 ns at the slow corner), so
 the depth does not limit them, and the distribution along the strip is
 kept.
+
+Gates and their open cycles, release 2.0
+----------------------------------------
+
+Release 1.2's gates keep their enables and rules, with these changes and
+additions. A hit captured in cycle c steps its phase's accumulators at edge
+c+8 and its tap copy at c+9, and a profile word taken by the partition's
+load register at edge R+4 is written into both at R+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open in cycle t when
+   * - ``u_fir.g_copy[p].g_tap[k].u_copy_gate`` (16 a partition)
+     - tap copy of phase p, tap k (12)
+     - ``copy_enable[p]``
+     - the load register holds a word of phase p in t, or phase p's
+       accumulators stepped at edge t (a hit of phase p captured in t-8)
+   * - ``u_profile_bank.u_read_gate``
+     - the bank's read register at the macro pins (192)
+     - ``rd_wait``
+     - t = R+2 of a read requested in cycle R: T+2 for a bank word read,
+       T+10+2k for phase k of a load
+   * - ``u_profile_bank.u_clock_gate``
+     - the bank's sequencer
+     - as in release 1.2
+     - from T-1 to T+27 for a load (T+19 in release 1.2), to T+3 for a bank
+       word read (T+2)
+   * - ``u_lms.u_error_gate``
+     - now also the error copies ``pair_error`` (52)
+     - as in release 1.2
+     - as in release 1.2
+
+A copy gate opens after every step of its phase, also when the step leaves
+the upper 12 bits of the accumulator as they were.
+
+Resets and the AHB handshake at 5.714 ns
+----------------------------------------
+
+The reset rules hold as written. ``rst_smp_n`` must still be held for 8
+clk_smp cycles, now 45.7 ns, which still covers three hclk cycles (40 ns).
+Counts of clk_smp edges after an hclk edge now depend on the phase between
+the two clocks, because two hclk periods (26.67 ns) no longer end on a
+clk_smp edge. A register access in the first transfer after an AHB reset
+is taken at the fifth clk_smp edge after edge A when the first clk_smp
+edge comes 1.905 ns or more after edge A, and at the sixth otherwise. The
+handshake's rules, which count edges of each clock, are unchanged.
