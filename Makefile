@@ -548,4 +548,5 @@ flat-clocks-selftest:
 -include flow/clock_report12.mk
 -include flow/clock_report20.mk
 -include tools/sim12.mk
+-include tools/sim20.mk
 -include tools/equiv12.mk
