@@ -7,7 +7,7 @@
 G14_MAKE = $(MAKE) --no-print-directory TIEQ_RELEASE=2.0
 G14_SRC = build/g14/src
 G14_PATCHES = $(sort $(wildcard eco/*.patch)) lp/rtl.patch lp/tb.patch \
-  $(wildcard g14/rtl.patch g14/checks.patch g14/model.patch g14/tb.patch)
+  g14/rtl.patch g14/checks.patch g14/model.patch g14/tb.patch
 G14_FROZEN = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh)
 
 # Patched copy: release 1.1's patches, release 1.2's, then release 2.0's
@@ -34,7 +34,7 @@ endif
 SIGNOFF20_CONFIGS = signoff/tieq_part_g14.toml signoff/tieq_top_g14.toml
 G14_OWN_CHECKS = handoff20 model-compare model-compare-shift lef-pins20 check-withdrawn \
   reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed20 flat-timing \
-  top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest macro-table20
+  top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest assertions20-selftest macro-table20
 
 .PHONY: signoff20 own-checks20 release20
 signoff20:
