@@ -513,7 +513,8 @@ FLAT_TIMING_SELFTEST = $(FLAT)/timing_selftest
 flat-timing-selftest: FLAT_SDC = $(FLAT_TIMING_SELFTEST)/cut_period.sdc
 flat-timing-selftest:
 	mkdir -p $(FLAT_TIMING_SELFTEST)
-	sed 's/set smp_period 6.666/set smp_period 3.0/' $(TOP_CONSTRAINTS) > $(FLAT_SDC)
+	sed -E 's/set smp_period (6\.666|5\.714)$$/set smp_period 3.0/' $(TOP_CONSTRAINTS) > $(FLAT_SDC)
+	grep -q 'set smp_period 3.0' $(FLAT_SDC)
 	$(call flat_session,func,slow,$(FLAT_TIMING_SELFTEST),$(FLAT_TOP_VIEWS)/final.v)
 	grep -q '^FLAT-TIMING FAIL func slow' $(FLAT_TIMING_SELFTEST)/flat.log
 
