@@ -15,6 +15,22 @@ tieq_part,setup_slack_ns,0.24744
 tieq_part,synth_cells,21689
 tieq_part,timed_endpoints,10562
 tieq_part,wire_length_um,1.80173e+06
+tieq_part_g14,bench_adapt_loop_cycles,9
+tieq_part_g14,bench_first_transfer_after_hresetn_cycles,7
+tieq_part_g14,bench_profile_load_cycles,4
+tieq_part_g14,bench_vectors_per_cycle,1
+tieq_part_g14,cell_area_um2,410624
+tieq_part_g14,core_area_um2,996889
+tieq_part_g14,die_area_um2,1.01397e+06
+tieq_part_g14,excepted_endpoints,0
+tieq_part_g14,exceptions,2
+tieq_part_g14,hold_slack_ns,0.073224
+tieq_part_g14,period_ns,5.714
+tieq_part_g14,power_mw,32.0377
+tieq_part_g14,setup_slack_ns,0.016744
+tieq_part_g14,synth_cells,22119
+tieq_part_g14,timed_endpoints,12186
+tieq_part_g14,wire_length_um,1.9528e+06
 tieq_part_lp,bench_adapt_loop_cycles,8
 tieq_part_lp,bench_first_transfer_after_hresetn_cycles,8
 tieq_part_lp,bench_profile_load_cycles,3
@@ -65,6 +81,24 @@ tieq_top_eco,setup_slack_ns,0.547089
 tieq_top_eco,synth_cells,7428
 tieq_top_eco,timed_endpoints,11551
 tieq_top_eco,wire_length_um,3.6841e+06
+tieq_top_g14,bench_adapt_loop_cycles,9
+tieq_top_g14,bench_first_transfer_after_hresetn_cycles,7
+tieq_top_g14,bench_profile_load_cycles,4
+tieq_top_g14,bench_vectors_per_cycle,1
+tieq_top_g14,cell_area_um2,222313
+tieq_top_g14,core_area_um2,6.67889e+06
+tieq_top_g14,die_area_um2,6.73382e+06
+tieq_top_g14,excepted_endpoints,3878
+tieq_top_g14,exceptions,13
+tieq_top_g14,hold_slack_ns,0.131658
+tieq_top_g14,max_delays_ns,5.714
+tieq_top_g14,multicycles,3
+tieq_top_g14,period_ns,5.714
+tieq_top_g14,power_mw,149.349
+tieq_top_g14,setup_slack_ns,0.172726
+tieq_top_g14,synth_cells,6703
+tieq_top_g14,timed_endpoints,11638
+tieq_top_g14,wire_length_um,3.56242e+06
 tieq_top_lp,bench_adapt_loop_cycles,8
 tieq_top_lp,bench_first_transfer_after_hresetn_cycles,8
 tieq_top_lp,bench_profile_load_cycles,3
