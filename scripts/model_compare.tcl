@@ -133,7 +133,13 @@ link_design tieq_model_wrapper
 # the block's mean clock arrival and the model's arcs from its clock pin, so
 # each port's delay is its budget moved by that arrival.
 set constraints [open $out/wrapper.sdc w]
-foreach {clock period setup_margin} {clk_smp 6.666 0.2 hclk 13.333 0.4} {
+# The sample clock's period is the grade's, as in the block's constraints
+if {[info exists ::env(TIEQ_GRADE)] && $::env(TIEQ_GRADE) eq "g14"} {
+  set smp_period 5.714
+} else {
+  set smp_period 6.666
+}
+foreach {clock period setup_margin} [list clk_smp $smp_period 0.2 hclk 13.333 0.4] {
   puts $constraints "create_clock -name $clock -period $period \[get_ports $clock\]"
   puts $constraints "set_clock_uncertainty -setup $setup_margin \[get_clocks $clock\]"
   puts $constraints "set_clock_uncertainty -hold 0.05 \[get_clocks $clock\]"
