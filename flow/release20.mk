@@ -112,3 +112,13 @@ power-groups20:
 	  --netlist build/g14/backend/tieq_top/views/final.v \
 	  --power build/signoff/tieq_top_g14/power/instances.tsv > build/g14/reports/power_top.txt
 	cat build/g14/reports/power_part.txt build/g14/reports/power_top.txt
+
+# The routed top of release 2.0, drawn from its merged GDS with the logic
+# cells and macros and without the supply grid; runs/tieq_top_g14_routed.png
+# is a copy of this picture
+.PHONY: picture20
+picture20:
+	$(G14_MAKE) final-top
+	mkdir -p build/g14/pictures
+	$(PYTHON) flow/scripts/gds_picture20.py --gds build/g14/backend/tieq_top/views/final.gds \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --width 1600 --output build/g14/pictures/tieq_top_routed.png
