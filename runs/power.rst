@@ -1,6 +1,6 @@
-=====================
-Power of release 1.2
-=====================
+=============================
+Power of releases 1.2 and 2.0
+=============================
 
 The sign-off's power check runs the bench's workload on the final netlist
 with its extracted parasitics at the typical corner, and writes the power of
@@ -165,3 +165,120 @@ repeaters are most of the buffers and still switch with every sample.
 
 Both goals are met at the first attempt, with 7.5 mW to spare in a
 partition and 33.6 mW at the top, so no further attempt was needed.
+
+Release 2.0 at 175 MHz
+======================
+
+Release 2.0 has no power goal. Its figures are from the whole sign-off runs
+of ``tieq_part_g14`` and ``tieq_top_g14`` on the build of commit 57d6794
+(runs/release20.rst), summed by ``make power-groups20``. The script now
+also traces the clock through the delay cells (``sg13g2_dlygate4sd*``) that
+release 2.0's partition tree uses; release 1.2's figures above do not
+change with that, since its trees have none. Release 1.2's figures are at
+150 MHz; at 175 MHz its dynamic power would be about 7/6 of them, 29.8 mW a
+partition and 141.6 mW at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, partition
+     - Release 1.2 cells
+     - Release 1.2 mW
+     - Release 2.0 cells
+     - Release 2.0 mW
+   * - Flops
+     - 2,308
+     - 11.753
+     - 2,598
+     - 14.543
+   * - of them free-running
+     - 811
+     - 8.518
+     - 849
+     - 10.138
+   * - of them behind a gate
+     - 1,497
+     - 3.234
+     - 1,749
+     - 4.405
+   * - Clock tree (gates included)
+     - 399
+     - 4.996
+     - 482
+     - 6.327
+   * - Buffers and inverters off the clock
+     - 5,499
+     - 2.524
+     - 5,561
+     - 3.724
+   * - Other logic
+     - 16,867
+     - 4.958
+     - 17,722
+     - 5.895
+   * - SRAMs
+     - 4
+     - 1.310
+     - 4
+     - 1.548
+   * - Total
+     -
+     - 25.541
+     -
+     - 32.038
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, top
+     - Release 1.2 cells
+     - Release 1.2 mW
+     - Release 2.0 cells
+     - Release 2.0 mW
+   * - Flops
+     - 1,774
+     - 6.531
+     - 1,775
+     - 7.257
+   * - Clock tree (gates included)
+     - 784
+     - 4.070
+     - 808
+     - 4.202
+   * - Buffers and inverters off the clock
+     - 5,576
+     - 7.459
+     - 5,452
+     - 8.371
+   * - Other logic
+     - 3,707
+     - 1.163
+     - 3,739
+     - 1.355
+   * - SRAMs
+     - 6
+     - 0.012
+     - 6
+     - 0.013
+   * - Top's own cells
+     -
+     - 19.236
+     -
+     - 21.198
+   * - Partitions
+     - 4
+     - 102.16
+     - 4
+     - 128.15
+   * - Total
+     -
+     - 121.4
+     -
+     - 149.35
+
+A partition draws 2.2 mW more than release 1.2 scaled to 175 MHz. Most of
+it is in the 290 new flops (the 192 tap copies and the 52 error copies of
+the LMS, 4.4 mW behind gates in all against 3.8 mW scaled) and in the
+deeper tree (482 cells against 399, 6.33 mW against 5.83 mW scaled), whose
+delay stages lead the history memories. The top's own cells draw 21.2 mW
+against 22.4 mW scaled, and the block 149.35 mW against 141.6 mW scaled.

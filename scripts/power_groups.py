@@ -11,7 +11,7 @@ import re
 import sys
 from collections import defaultdict
 
-CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp)_")
 GATE_CELLS = re.compile(r"^sg13g2_(slgcp|lgcp)_")
 FLOP_CELLS = re.compile(r"^sg13g2_(sdfrbp|dfrbp|sdfbbp|dfrbpq|sdfrbpq)")
 PHYSICAL_CELLS = re.compile(r"^sg13g2_(fill|decap|tiehi|tielo|antenna)")
