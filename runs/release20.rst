@@ -1,0 +1,163 @@
+=============================================
+Release 2.0: closure at 5.714 ns and sign-off
+=============================================
+
+Release 2.0 runs ``clk_smp`` at 175 MHz. This record gives the failing
+classes of release 1.2 at that period and what closed each, the whole
+sign-off runs of ``tieq_part_g14`` and ``tieq_top_g14``, the own checks,
+and the release run. The trial of the partition tree is in
+runs/trial_tree20.rst and the tree comparison of review item R2 in
+runs/tree_compare20.rst.
+
+Closure by class
+================
+
+The "before" column is the STA of release 1.2's routed levels at 5.714 ns
+that the plan starts from (every endpoint with less than 0.952 ns of
+slack at 150 MHz). The "after" column is ``scripts/unit_slack.tcl`` on the
+layouts of the whole runs g14-part-1 and g14-top-1 below, at the slow
+corner with the sign-off's own extraction: the worst setup slack of the
+unit's registers and the count of them under 0.952 ns, none failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, unit
+     - Release 1.2 at 5.714 ns
+     - Release 2.0
+     - What closed it
+   * - partition, ``tieq_lms``
+     - 509 endpoints, -0.73 ns
+     - +0.017 ns (the profile word's input path at its 4.4 ns budget; the
+       engine's own stages +0.06 ns and up)
+     - per-phase saturating adders with no phase select in front, the
+       rounding as the adder's carry so the step stage is a shift, an error
+       copy per multiplier pair, and the copy of the taps taking the
+       multipliers' load off the accumulators
+   * - partition, ``tieq_fir``
+     - 97, -0.54 ns
+     - +0.060 ns
+     - a gated copy of each tap beside its multiplier (loop 9), the second
+       adder stage reduced to the rounding carry of the low byte
+   * - partition, ``tieq_history``
+     - 102, -0.51 ns
+     - +0.178 ns
+     - the planned tree leads the macros' read clock by 0.85 ns on average
+       (runs/trial_tree20.rst)
+   * - partition, ``tieq_window``
+     - 2, -0.20 ns
+     - +0.444 ns
+     - no change of its own; placement of the new netlist
+   * - top, ``tieq_profile_bank``
+     - 142, -0.39 ns
+     - +0.435 ns
+     - the two-cycle read and its multicycle path
+   * - top, control, scheduler, monitor, output merge, partition pins
+     - 32, -0.50 ns
+     - worst +0.173 ns (``tieq_out_merge``)
+     - no RTL change; the top laid out again against the new partition
+       views
+
+The partition's first release 2.0 layout met setup by +0.051 ns with the
+input budget at 3.5 ns. The fresh review (design review, V1) showed that
+the top's side of the profile bus needed up to 4.18 ns, so the budgets were
+derived again (profile word 4.4 ns). The first try put ``prof_valid`` at
+4.4 ns too, and the load gate's enable then missed by 0.195 ns, since that
+gate's clock comes about 0.9 ns before the registers'. With ``prof_valid``
+back at 3.8 ns every check passed.
+
+Whole sign-off runs
+===================
+
+Run g14-part-1 is ``signoff run signoff/tieq_part_g14.toml -j 12 --record``
+and g14-top-1 the same for ``tieq_top_g14``, both on the build of commit
+46c4265, started at 21:41 and 22:21 UTC on 2026-12-25. Both passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part_g14: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tieq_top_g14: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tieq_part_g14 (g14-part-1)
+     - tieq_top_g14 (g14-top-1)
+   * - Setup, hold at 5.714 ns, both modes, three corners
+     - +0.017 ns, +0.073 ns
+     - +0.173 ns, +0.132 ns
+   * - Loop, load, throughput, first transfer after hresetn
+     - 9, 4, 1.0, 7 cycles
+     - 9, 4, 1.0, 7 cycles
+   * - Power on the workload, typical corner
+     - 32.04 mW
+     - 149.35 mW
+   * - Coverage
+     - pass
+     - pass
+   * - Mutants
+     - 29 of 30, 19 of 20 in control logic
+     - 27 of 30, 18 of 20 in control logic
+   * - Cells (synthesis)
+     - 22,119
+     - 6,703
+
+The record checks wrote their figures into runs/signoff.csv; the release
+run compares against them.
+
+Survivors
+---------
+
+Partition, mutant 92 (control): ``u_history.sample_write_enable`` stuck
+at 1. The history is unchanged from release 1.2, and the argument of
+runs/release12.rst holds: the sample memory's write registers load only
+with an instant, so the stuck enable rewrites the word last written with
+the same data.
+
+Partition, mutant 18: bit 12 of ``product[k] & below_round_bit`` stuck at
+0 in the LMS's rounding carry. It is not equivalent: with MU_SHIFT 14 or 15,
+a negative product whose round bit is set and whose lower bits are bit 12
+alone loses its rounding increment, and the accumulator steps one LSB lower
+than the specification's step (for example p = -4096 at MU_SHIFT 14: step 0,
+mutant -1). The bench's runs use MU_SHIFT values below 14 for the products
+they check through coefficient reads, so none reaches the case.
+
+Top, mutants 7, 23 and 28 (all) and 91 and 103 (control): the same
+mutations as release 1.2's survivors 6, 24, 29, 91 and 103 on lines that
+release 2.0 does not change (a bit of ``previous_tail`` in ``u_part1``'s
+window, which ``u_part1`` never selects; the lost reset of
+``step_update``, caught by a four-state run only; ``hist_valid`` held true
+in the scheduler, which writes entries that no hit reads before they are
+written again, since the read side is armed only REF_LATENCY + 1 cycles
+after lock; ``west_valid``'s lost reset; ``start_coef`` held in the bank's
+coefficient select). Their arguments are in runs/release12.rst and
+runs/mutants.rst.
+
+Own checks on the main build
+----------------------------
+
+On the same build, with ``make TIEQ_RELEASE=2.0`` and two threads a step
+(2026-12-25, 21:40 to 23:20 UTC): reset-x (RTL and synthesized netlists,
+ID reads 0x54450308), reset-x-placed, eco-reset-x (ADAPT_MASK reads back
+0), reset-random (12 of 12), scan-shift (partition 3 chains, top 16 chains,
+at most 866 flops), equiv and equiv-routed20, top-overflow20 (0, 0, 0
+tracks over in the stage's three global routes), gate-cycles20 (158 gates
+as stated) and its selftest, assertions20-selftest, macro-table20 (the
+bank's macros where release 1.2 put them), check-withdrawn, flat-timing,
+flat-clocks-selftest, views-shift, handoff20 and lef-pins20 passed.
+flat-timing-selftest failed at first, because its cut of the period to
+3 ns matched only release 1.0's period, and model-compare failed because
+its model session set ``clk_smp`` to 6.666 ns; both were fixed (commits
+ac80455 and 25bb8db) and pass.
+
+.. code-block:: text
+
+   flat timing func slow: setup 0.115 ns, hold 0.304 ns
+   FLAT-CLOCKS PASS func slow
+   MODEL-COMPARE lanes slow setup 1.621 1.456 166 explained
+   MODEL-COMPARE PASS slow
+
+The constraints limit no clock-path slew beyond Liberty's, so the
+slew of every clock-tree pin is held to the clocks and electrical checks of
+the sign-off alone; no own check was written for it.
