@@ -648,3 +648,75 @@ rest of it and the latch-up deck gave no verdict in KLayout's tiled mode or
 in the kit's deep mode (runs/release12.rst, Extra-rule DRC). The
 partition's whole run lp-part-2 passed every extra deck on its own layout.
 A chip's DRC over the block should include the extra decks.
+
+Release 2.0: the 1.4 GS/s grade
+===============================
+
+Release 2.0 is the same block for a converter at 1.4 GS/s. It drops into
+the same chip floorplan: the outline, the pins and their edges, the power
+grid and its hookup, the routing layers and the macros are those of
+release 1.2, and ``make lef-pins20`` finds the abstract's pins equal to
+release 1.0's. ``make handoff20`` collects the views into
+``build/handoff20/`` with the same files and names as release 1.2's
+hand-off. The sections above still hold unless this one says otherwise.
+
+Clocks
+------
+
+``clk_smp`` runs at 175 MHz (5.714 ns), the converter clock divided by
+eight, with the same uncertainties (0.2 ns setup, 0.05 ns hold). ``hclk``
+stays at 75 MHz. The top port budgets in ns are unchanged (lanes 2.4 ns
+in, reference 3.0 ns in, output 2.7 ns out, AHB-Lite 7.0 ns, counted from
+the block's mean register arrival), so at the higher rate the chip's wires
+to the block keep the same time and the block's own paths got faster.
+Constraints for both grades are in ``constraints/tieq_top.sdc``; a chip
+that takes release 2.0 sets ``TIEQ_GRADE`` to ``g14`` when it reads them,
+and the hand-off's SDC files are already written for the grade.
+
+Response cycles and ID
+----------------------
+
+Software sees ID version 3. Registers and addresses are unchanged. A bank
+word read is acknowledged one clk_smp cycle later than in release 1.2, a
+profile load holds adaptation for 28 cycles instead of 20, the adaptation
+loop takes 9 cycles and the profile load 4 (limits 11 and 5), as the
+interface description's Release 2.0 section lists. The handshake rules
+hold, but edge counts across the two clocks now depend on their phase,
+since two hclk periods no longer end on a clk_smp edge (specification,
+Release 2.0, Resets and the AHB handshake).
+
+Clock arrival at the boundary
+-----------------------------
+
+The partition's tree is deeper, since it leads the history memories by
+0.85 ns, and the top's tree sets each partition's clock pin earlier to
+match (1.26 ns at the slow corner against 1.80 ns in release 1.2). The
+top's timing views carry the insertion from the ``clk_smp`` pin as
+clock-tree-path arcs; the block's registers see 2.94 to 3.28 ns at the
+slow corner (mean 3.04 ns) and 1.20 to 1.31 ns at the fast corner
+(``make clock-tree20``, runs/clock_tree20.rst), against 2.76 to 3.14 ns and
+1.10 to 1.30 ns in release 1.2. The chip should balance the block's
+``clk_smp`` pin against that mean register arrival, as for the earlier
+releases. The earliest sinks are the history memories' read clocks inside
+the partitions, about 0.9 ns before the partitions' registers.
+
+Power
+-----
+
+On the bench's workload at 175 MHz and the typical corner the block draws
+149.35 mW: 32.04 mW in each partition and 21.20 mW in the top's own cells
+(whole runs g14-part-1 and g14-top-1, runs/power.rst). Release 1.2 scaled
+to 175 MHz would draw about 141.6 mW; the difference is in the tap and
+error copies and in the deeper partition tree. The static IR drop is 1.22%
+at the top and 0.41% in a partition, within 1.8% and 1.2%.
+
+Timing views
+------------
+
+``make model-compare`` passes at all three corners on release 2.0's views,
+with ``clk_smp`` at 5.714 ns in both sessions. At the slow corner the model
+gives 1.456 ns of setup on the lanes, 1.066 ns on the reference and
+0.770 ns on the output, against 1.621, 1.224 and 0.814 ns in the block's
+own timing; the differences on the lanes and reference are the
+reference-register derate that the comparison explains, as in earlier
+releases.
