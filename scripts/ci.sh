@@ -77,7 +77,8 @@ step reset_x_rtl "${G14[@]}" reset-x-rtl
 
 # Resets from a random start, and the reset check on bad inputs
 step reset_random "${G14[@]}" reset-random
-step reset_random_selftest "${G14[@]}" reset-random-selftest
+# The reset check's bad inputs are copies of release 1.0's sources
+step reset_random_selftest make reset-random-selftest
 
 # Synthesis
 step synth_part "${G14[@]}" synth-part
