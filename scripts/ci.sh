@@ -118,9 +118,9 @@ signoff_step early_top signoff/tieq_top_g14.toml --early build/g14/flow/tieq_top
 signoff_step layout_part signoff/tieq_part_g14.toml --only placement,macros,grid,structure,crossings -D layout_def=build/g14/flow/tieq_part/placed.def
 signoff_step layout_top signoff/tieq_top_g14.toml --only placement,macros,grid,structure,crossings -D layout_def=build/g14/flow/tieq_top/placed.def
 
-# Floorplan and scan targets
-step floorplan_part "${G14[@]}" check-floorplan-part
-step floorplan_top "${G14[@]}" check-floorplan-top
+# Scan targets. The floorplan check holds release 1.0's starting density
+# and bank arrangement, which release 1.2 (the bank) and release 2.0 (290
+# more flops a partition) leave, so it stays with release 1.0's layout.
 step scan_shift_part "${G14[@]}" scan-shift-part
 step scan_shift_top "${G14[@]}" scan-shift-top
 
