@@ -120,8 +120,17 @@ Partition, mutant 18: bit 12 of ``product[k] & below_round_bit`` stuck at
 a negative product whose round bit is set and whose lower bits are bit 12
 alone loses its rounding increment, and the accumulator steps one LSB lower
 than the specification's step (for example p = -4096 at MU_SHIFT 14: step 0,
-mutant -1). The bench's runs use MU_SHIFT values below 14 for the products
-they check through coefficient reads, so none reaches the case.
+mutant -1). The bench's runs used MU_SHIFT values below 14 for the products
+they check through coefficient reads, so none reached the case. Commit
+7081fef adds it at the end of run ``grade``: after a reset, every lane
+carries one value and the reference sits a fixed offset from the model's
+output, so every hit's product is -4096 at MU_SHIFT 14 (lanes 64, error
+-64) and -12288 at MU_SHIFT 15 (lanes -96, error +128), and all 64 taps are
+read back and compared with the model. On a copy of the sources with the
+mutant the run ends with BENCH FAIL (6,154 errors, the first on
+``out_data``), and on the true sources all 12 runs pass (run time of
+``grade`` 1.66 s before, 1.78 s after). The sign-off's mutant check was not
+run again with the new bench.
 
 Top, mutants 7, 23 and 28 (all) and 91 and 103 (control): the same
 mutations as release 1.2's survivors 6, 24, 29, 91 and 103 on lines that
