@@ -170,3 +170,41 @@ ac80455 and 25bb8db) and pass.
 The constraints limit no clock-path slew beyond Liberty's, so the
 slew of every clock-tree pin is held to the clocks and electrical checks of
 the sign-off alone; no own check was written for it.
+
+Release run
+===========
+
+``make release20`` ran on a clean clone of commit 40cb3d4 with an empty
+build folder, started 2026-12-25 23:03:54 UTC and ended 2026-12-26
+00:53:45 UTC (110 minutes; a CI trial ran beside it for the first 27).
+Both levels were built from release 2.0's sources, the views written one
+corner a session, then ``signoff run --release`` on each level and every
+own check.
+
+.. code-block:: text
+
+   release 2.0 of 40cb3d4, started 2026-12-25 23:03:54
+   SIGNOFF PASS tieq_part_g14: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top_g14: 31 passed; not applicable: frozen, rebuilt, faults
+   LEF-PINS PASS tieq_top: 318 pins, size 5802.72 by 1160.46, the same shapes on Metal3, Metal4, TopMetal2
+   flat timing func slow: setup 0.115 ns, hold 0.304 ns
+   flat timing func fast: setup 1.789 ns, hold 0.023 ns
+   flat timing shift slow: setup 0.475 ns, hold 0.304 ns
+   flat timing shift fast: setup 3.735 ns, hold 0.023 ns
+   own checks of release 2.0 passed: handoff20 model-compare model-compare-shift lef-pins20 check-withdrawn reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed20 flat-timing top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest assertions20-selftest macro-table20
+   RELEASE PASS 2.0 40cb3d4, ended 2026-12-26 00:53:45
+
+The partition's figures equal those of g14-part-1 (setup +0.017 ns, hold
++0.073 ns, 32.04 mW, mutants with survivors 18 and 92), the top's those of
+g14-top-1 (survivors 7, 23, 28, 91 and 103), and both ``record`` checks
+passed against runs/signoff.csv (18 and 20 items). FLAT-CLOCKS passed at
+both corners in both modes, every chain shifted (3 and 16 chains), 12 of 12
+random-start resets passed and the model comparisons passed at three
+corners. The hand-off is in ``build/handoff20`` of that clone (GDS, LEF,
+DEF, netlists, the partition database, Liberty at three corners for both
+modes, SPEF per corner, SDC per mode). Flat hold at the fast corner is
+0.023 ns, the thinnest margin of the release.
+
+Not run at this commit: ``make release12`` and ``make release11`` (see the
+README, Closed and open), the kit's extra-rule DRC decks at the top, and
+the sign-off's mutant check with run ``grade``'s rounding case of 7081fef.
