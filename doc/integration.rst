@@ -180,7 +180,7 @@ specification derives (sections Sample-domain reset and AHB reset).
      - west
      - Asserted at any time, released in step with ``hclk`` and timed as an
        AHB-Lite input.
-     - 2 ``hclk`` cycles
+     - low at 2 or more rising edges of ``hclk``
      - Resets the AHB-Lite slave, which holds ``hreadyout`` high and
        ``hresp`` low meanwhile. The data path runs on with its settings. An
        access that the sample side has taken finishes there, and one not yet
@@ -536,10 +536,11 @@ at 1 and 10 ns outside every port. It holds setup and hold at every input
 against ``clk_smp`` or ``hclk`` (``scan_in[15]`` and the AHB-Lite inputs
 against ``hclk``), clock-to-output arcs at every output, ``scan_out``
 included, and the clocks' insertion delay. ``scan_en``, ``test_mode`` and
-``rst_smp_n`` have no arcs in it, so the chip must hold them at 1 for the
-whole of shift. ``make model-compare-shift`` compares these models with the
-block timed in shift, as ``make model-compare`` does for the functional
-ones, and bounds each difference over 50 ps with a written cause.
+``rst_smp_n`` have no arcs in it. ``scan_en``, ``test_mode``, ``rst_smp_n``
+and ``hresetn`` are held at 1 for the whole of shift. ``make
+model-compare-shift`` compares these models with the block timed in shift,
+as ``make model-compare`` does for the functional ones, and bounds each
+difference over 50 ps with a written cause.
 
 Release 1.2
 ===========

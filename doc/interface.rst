@@ -225,7 +225,7 @@ served.
      - smp
      - 0x0000_0A80
      - bit 0 ADAPT_EN, bit 1 HOLD, bits 7 to 4 MU_SHIFT, bits 11 to 8
-       MSE_WLOG2; other bits read 0
+       MSE_WLOG2
    * - 0x0008
      - REF_CFG
      - RW
@@ -238,9 +238,10 @@ served.
      - RO, W1C
      - smp
      - 0
-     - bit 0 LOCKED, bit 1 ARMED, bit 2 BUSY (a load, store or coefficient read is running), bit 3 HELD
-       (a hold is in force), bit 4 EPOCH; sticky flags, cleared by writing 1:
-       bit 8 GAP_ERR, bit 9 MISS_ERR, bit 10 CFG_RELOCK
+     - bit 0 LOCKED, bit 1 ARMED, bit 2 BUSY (a load, store or coefficient
+       read is running, see Handshake, rule 3), bit 3 HELD (a hold is in
+       force), bit 4 EPOCH; sticky flags, cleared by writing 1: bit 8
+       GAP_ERR, bit 9 MISS_ERR, bit 10 CFG_RELOCK
    * - 0x0010
      - LOCK_LOSS
      - RO, write clears
@@ -266,14 +267,14 @@ served.
      - 0
      - bits 4 to 0 BIN, bit 8 LOAD, bit 9 STORE; a write with exactly one of
        LOAD and STORE starts that operation on BIN, any other write only
-       stores the value; reads return the last value written
+       stores the value; reads return BIN, LOAD and STORE of the last write
    * - 0x0020
      - ADAPT_MASK (release 1.1)
      - RW
      - smp
      - 0
-     - bits 7 to 0: bit p set holds the taps of phase p; other bits read 0.
-       Release 1.0 answers this address with ERROR
+     - bits 7 to 0: bit p set holds the taps of phase p. Release 1.0
+       answers this address with ERROR
    * - 0x0040 + 4p
      - MSE[p], p = 0 to 7
      - RO
@@ -294,10 +295,12 @@ served.
      -
      - slice m (bits 32m+31 to 32m) of profile bank word a = bin x 8 + phase
 
+Bits that a register's row does not name read 0 and are ignored on write.
 Every other address, a write to a read-only register (ID, MSE, COEF), a
 transfer whose ``hsize`` is not a word, and one whose ``haddr[1:0]`` is not 0
 end with an ERROR response. So does any transfer to a sample-domain address
-while the sample domain is in reset, as the AHB side sees it.
+while the sample domain is in reset, as the AHB side sees it (Resets during
+a transfer).
 
 AHB-Lite behaviour
 ==================
@@ -310,9 +313,11 @@ reset.
 
 ID is answered in its data phase with no wait state. An ERROR response takes
 two cycles, the first with ``hreadyout`` low and ``hresp`` high, the second
-with both high. Every access to a sample-domain address crosses over a
-four-phase request and acknowledge handshake, and ``hreadyout`` stays low
-until it ends.
+with both high. The ERROR response to an unmapped address, a write to a
+read-only register, a size other than a word or an unaligned address takes
+the first two cycles of the data phase, with no wait state before it.
+Every access to a sample-domain address crosses over a four-phase request
+and acknowledge handshake, and ``hreadyout`` stays low until it ends.
 
 Handshake
 ---------
@@ -327,22 +332,29 @@ has seen the request low.
 Counted in edges of each clock:
 
 1. The address phase is sampled at hclk edge A, and the write data at edge
-   A+1. The request rises at edge A+1, or at the first later hclk edge at
-   which the synchronized acknowledge is low.
+   A+1. The request rises at edge A+1, or at the third hclk edge after the
+   acknowledge falls if that is later (rule 5).
 2. The sample side's synchronizer takes the request at the first and second
    clk_smp edges after it rises (S1 and S2). The access is taken in cycle
    T = S2+1: a register write takes effect in cycle T, and a read samples the
    register in cycle T-1 (the value it held just before edge T).
 3. A bank access, coefficient read or PROF_CMD write that finds the sequencer
-   busy waits, and is taken in the first cycle after the sequencer's
-   operation ends.
+   busy waits. A load, a store or a coefficient read runs, for BUSY and for
+   an access waiting behind it, in the cycles of its hold in the
+   specification's sequencer table. A waiting access is taken in the cycle
+   after the hold.
 4. The acknowledge rises when the access is done: at edge T for a register
    access, a PROF_CMD write and a bank write, with the read data of a bank
    read, and with the value of a coefficient read. A load or store started by
    PROF_CMD runs on after the acknowledge.
-5. The AHB side takes the acknowledge through its synchronizer, drops the
-   request and ends the transfer with OKAY and, for a read, the held read
-   data. The sample side drops the acknowledge once it sees the request low.
+5. The AHB side takes the acknowledge through a two-stage synchronizer on
+   hclk, and the sample domain's internal reset (the top's, from edge e2 in
+   the specification's Sample-domain reset) through another. It acts on a
+   change at the third hclk edge after it. At that edge after the
+   acknowledge rises, the request falls and ``hreadyout`` rises, so the
+   transfer ends with OKAY and, for a read, the held read data in the next
+   cycle. The sample side drops the acknowledge once it sees the request
+   low.
 
 Testbenches that place hclk edges apart from clk_smp edges can compute T
 exactly from A with these rules.
@@ -373,9 +385,17 @@ When requests meet
    * - AHB bank access against the sequencer on one macro
      - cannot meet: the sequencer runs one operation at a time
    * - REF_CFG write while locked
-     - lock is dropped, CFG_RELOCK set, LOCK_LOSS counts, relock needed
+     - lock is dropped, CFG_RELOCK set, LOCK_LOSS counts, relock needed; a
+       hit captured in cycle T-1 is still issued, and is paired with the old
+       REF_LATENCY and REF_PHASE
    * - CTRL write while hits are in flight
-     - each hit uses the CTRL value of the cycle after its capture
+     - each hit is held by CTRL.HOLD of its capture cycle c and uses
+       ADAPT_EN, MU_SHIFT and ADAPT_MASK of cycle c+1
+   * - A write that clears a counter or a STATUS flag against a counted
+       event
+     - a write taken in cycle T keeps an event of cycle T-1 (a held hit
+       captured in T-1, or a lock dropped from cycle T): the counter then
+       reads 1 and the flag stays set
    * - ADAPT_MASK write while hits are in flight (release 1.1)
      - each hit uses the mask of the cycle after its capture: hits captured
        in cycle T-1 or later follow the new mask, earlier ones finish with
@@ -443,6 +463,12 @@ Resets during a transfer
      - any
      - both sides start afresh; the sample side ignores the request until
        it has seen it low
+
+At the third hclk edge after the sample domain's internal reset asserts
+(Handshake, rule 5), a transfer still waiting starts its ERROR response,
+and the reset wins over an acknowledge at the same edge. A transfer to a
+sample-domain address whose address phase comes while the synchronized
+reset is asserted gets ERROR at once.
 
 Release 1.2
 ===========

@@ -34,8 +34,9 @@ Parameters and names
    * - AHB clock ``hclk``
      - 75 MHz (13.333 ns), asynchronous to ``clk_smp``
    * - Modes
-     - ``func``; ``shift`` with both clocks at 25 MHz (40 ns),
-       ``scan_en`` = 1 and ``test_mode`` = 1
+     - ``func``; ``shift`` with both clocks at 25 MHz (40 ns);
+       ``scan_en``, ``test_mode``, ``rst_smp_n`` and ``hresetn`` are held at
+       1 for the whole of shift
    * - Resets
      - ``rst_smp_n`` (sample domain), ``hresetn`` (AHB domain), both active low
    * - History memory
@@ -140,8 +141,8 @@ to the gap. It needs no offset register and locks again after any reset.
   slot, drops lock from the next cycle. The first sets STATUS.GAP_ERR, the
   second STATUS.MISS_ERR, and both count in LOCK_LOSS.
 - A write to REF_CFG restarts the detector in the cycle in which it takes
-  effect. If the block was locked, the write drops lock, sets
-  STATUS.CFG_RELOCK and counts in LOCK_LOSS.
+  effect, and that cycle is not a gap candidate. If the block was locked,
+  the write drops lock, sets STATUS.CFG_RELOCK and counts in LOCK_LOSS.
 - After lock is dropped the detector starts afresh: the cycle that dropped it
   is not a gap candidate.
 
@@ -173,13 +174,13 @@ REF_PHASE), so that each hit finds its instant's partition, phase, address and
 tag without a search. A hit is a cycle with ``ref_valid`` high outside the
 gap.
 
-The read side is armed from cycle X + REF_LATENCY + 1, where X is the later
-of two cycles: the first cycle of lock, and the first cycle after the hold of
-the latest profile load. A hit is
-issued to its partition when, in the cycle it is captured, the scheduler is
-locked and armed and no hold is in force. While locked, armed and held, a hit is
-not issued and counts in HOLD_SKIPS. Before lock and arming, hits are neither
-issued nor counted.
+The read side is armed from the later of two cycles: REF_LATENCY + 1 cycles
+after the first cycle of lock, and L + 1 cycles after the first cycle after
+the hold of the latest profile load, where L is the REF_LATENCY in force in
+the last cycle of that hold. A hit is issued to its partition when, in the
+cycle it is captured, the scheduler is locked and armed and no hold is in
+force. While locked, armed and held, a hit is not issued and counts in
+HOLD_SKIPS. Before lock and arming, hits are neither issued nor counted.
 
 The arming delay after each load means that no hit can pair with an instant
 that was filtered before the latest load, however many loads follow each other
@@ -332,7 +333,7 @@ operation is taken (T is defined in the interface description):
    * - Store to bin b
      - cycles T to T+15+8 x TAPS
      - one coefficient readout a cycle, phase by phase and tap by tap, from
-       cycle T+8; each phase's word written when complete
+       cycle T+8; phase k's word written at edge T+20+8k
    * - Coefficient read
      - cycles T to T+15
      - one readout in cycle T+8
@@ -352,10 +353,13 @@ Each issued hit that is not skipped returns its error e with its phase to the
 top. One squarer serves all phases, since at most one hit arrives a cycle. For
 each phase the monitor sums e x e over 2^W errors (W = CTRL.MSE_WLOG2), then
 latches the sum divided by 2^W (truncated, 24 bits) into MSE[phase] and starts
-the next window. A write to CTRL clears the running sums and counts, and the
-MSE registers keep their values. An error counts in the new windows if it
-reaches the top's return register (cycle c+7) in or after the cycle in which
-the write takes effect.
+the next window. A write to CTRL taken in cycle T (interface description,
+Handshake) clears the running sums and counts, and the MSE registers keep
+their values. An error that reaches the top's return register (cycle c+7) in
+or after cycle T counts in the new windows, one that reaches it in T-5 or
+earlier counts in the old windows, and those of T-4 to T-1 count in neither.
+MSE[p] holds a window's mean from cycle c+11, where c+7 is the cycle in which
+the window's last error reaches the top's return register.
 
 Cycle timing
 ============
@@ -534,8 +538,8 @@ AHB reset
 system, as AMBA expects, so it needs no synchronizer and its release is timed
 like any AHB input. Under ``hresetn`` alone the data path runs on with its
 present settings, and the sample domain finishes or drops a request in flight
-by the handshake rules. ``hresetn`` must be held low for at least 2 hclk
-cycles, so that the sample side sees the request fall.
+by the handshake rules. ``hresetn`` must be low at two or more rising edges
+of hclk, so that the sample side sees the request fall.
 
 The slave takes a transfer at the first hclk edge at which ``hresetn`` is
 high (edge A), and that transfer crosses by the handshake rules of the
@@ -1407,153 +1411,6 @@ the fast corner every top register on a port path is at or before the
 mean, by at most 0.127 ns. Flat timing gives setup +0.110 ns and hold
 +0.335 ns at the slow corner and hold +0.055 ns at the fast corner in
 ``func``.
-
-Partition clock plan, release 2.0). A trial on release 1.2's placed
-partition (runs/trial_tree20.rst, run trial-20, global-route parasitics)
-gave a lead of 0.98 ns on average and 0.91 ns at the worst pair, read setup
-slack +0.19 ns at the slow corner where release 1.2's tree gave -0.55 ns,
-and read hold slack +1.40 ns at the fast corner, where the lead falls to
-0.34 ns against at least 1.9 ns of output delay. The macros' own inputs
-come from registers clocked after them and keep 0.74 ns (port B) and
-1.26 ns (port A) of setup at the slow corner and 0.09 ns of hold at the
-fast corner in that trial.
-
-Had the trial failed, the history would have taken the bank's two-cycle
-read, and every hit would then have been padded to the latency of a queued
-second hit (loop 10), since an unpadded first hit would put two errors on
-one return bus in one cycle.
-
-Cycle timing
-------------
-
-The lane-to-output latency stays 8 cycles, with the table of Lane to output
-unchanged. The adaptation loop grows from 8 to 9 cycles (limit 11) and the
-profile load from 3 to 4 (limit 5).
-
-Adaptation loop
-~~~~~~~~~~~~~~~
-
-The filter now reads a copy of the taps that sits beside its multipliers,
-so the accumulators no longer drive the multipliers across the partition.
-The copy takes a phase's accumulators one cycle after they are written, and
-every hit has the same latency.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Where
-     - Step
-   * - c to c+7
-     - top, partition
-     - as in release 1.2: capture, pairing, partition input, history read,
-       error, product and rounded shift
-   * - c+8
-     - lms
-     - accumulator written
-   * - c+9
-     - fir
-     - tap copy written; the filter uses the new tap in cycle c+9
-
-So the first output sample that uses the new taps of a hit captured in
-cycle c is that of vector c+6, seen on ``out_data`` in cycle c+14, and the
-testbench's loop figure is c+14 - 5 - c = 9. The error of the hit still
-reaches the top's return register in cycle c+7, so the error monitor and
-its windows keep their timing. A phase released by an ADAPT_MASK write taken
-in cycle T shows its first step on ``out_data`` from cycle T+13 at the
-earliest.
-
-Profile load
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Where
-     - Step
-   * - R
-     - bank
-     - read request register, enables high in cycle R only
-   * - R+1
-     - bank
-     - macros sample the address
-   * - R+3
-     - bank channel
-     - read register at the macro pins loads, two cycles after sampling
-   * - R+4
-     - partition input
-     - registered inside the boundary
-   * - R+5
-     - lms, fir
-     - the phase's accumulators and its tap copy written; the filter uses
-       them in cycle R+5
-
-The read request of phase k is R = T+8+2k. The first output sample that
-uses the loaded taps of phase 0 is that of vector R+2, seen on ``out_data``
-in cycle R+10, and the testbench's load figure is R+10 - 6 - (T+8) = 4.
-
-Sequencer
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Operation
-     - Hold in force
-     - Steps
-   * - Load of bin b
-     - cycles T to T+27
-     - bank read requests for phases 0 to 7 in cycles T+8, T+10 to T+22;
-       phase k's accumulators and tap copy written at edge T+13+2k; epoch
-       flips and the read side is rearmed at edge T+28
-   * - Store to bin b
-     - cycles T to T+15+8 x TAPS
-     - as in release 1.2
-   * - Coefficient read
-     - cycles T to T+15
-     - as in release 1.2: one readout in cycle T+8, value ready in T+11
-   * - Bank word read
-     - none
-     - request in T, read register at T+3, data ready one cycle later than
-       in release 1.2
-   * - Bank word write
-     - none
-     - as in release 1.2
-
-A load, a store and a coefficient read still wait eight cycles after their
-hold begins: the last hit captured before the hold writes its accumulator
-at edge T+7 and its tap copy at T+8, before any readout or load touches
-them. The bank's clock gate is open from T-1 to T+27 for a load and to T+3
-for a bank word read. After an AHB reset, an access that the sample side
-took before the reset runs to its end: after a bank read taken in cycle T0
-the next access is taken in cycle T0+5.
-
-Partition port budgets
-----------------------
-
-The budgets stay as in release 1.0 in ns: 3.5 ns of input delay and 4.0 ns
-of output delay on every data port, counted from the partition's mean
-register arrival, with the scan and shift budgets unchanged. At 5.714 ns
-the input budget leaves the partition 5.714 - 3.5 - 0.2 = 2.0 ns from its
-pin to its input register, and the output budget leaves it 1.5 ns from a
-register's clock edge to its pin. Both are short paths, since every input
-goes to a register before any logic and every output comes from a
-register. The top keeps what it had: the longest strip wire, the south
-band's 3.7 mm profile path, is estimated at 2.7 ns at the slow corner, so a
-launching top register has 3.5 - 0.4 (clock to output) - 2.7 = 0.4 ns for a
-late clock, and a capturing one 4.0 - 2.7 - 0.3 (setup) = 1.0 ns for an
-early clock. The bound of the flat-timing clock report is therefore the
-same as before: a top register on a partition port path launches at most
-0.4 ns later and captures at most 1.0 ns earlier than the partition's mean
-register arrival, at the slow and fast corners in both modes.
-
-On the first release 2.0 layout (``make TIEQ_RELEASE=2.0 flat-timing``)
-the latest launch is 0.257 ns after the partition's mean at the slow corner
-and the earliest capture 0.012 ns before it; at the fast corner every top
-register on a port path is at or before the mean, by at most 0.127 ns.
-Flat timing gives setup +0.110 ns and hold +0.335 ns at the slow corner and
-hold +0.055 ns at the fast corner in ``func``.
 
 Partition clock plan, release 2.0
 ---------------------------------
