@@ -537,6 +537,49 @@ flat-clocks-selftest:
 	$(call flat_session,func,slow,$(FLAT_CLOCKS_SELFTEST)/late,$(FLAT_CLOCKS_SELFTEST)/late_partition.v)
 	grep -q '^over the bound: u_part2: .* captures .* before the mean' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
 	grep -q '^FLAT-CLOCKS FAIL func slow' $(FLAT_CLOCKS_SELFTEST)/late/flat.log
+# The reset's clear at the profile bank: the flat block with the timer's
+# clear and preset arcs on, setup and hold of every path through a
+# register's clear pin into the bank macros' input pins and into the enable
+# of the gate that clocks them, in both modes at the slow and fast corners
+# (the specification, Sample-domain reset: the bank keeps its contents)
+CLEAR_MACROS = u_profile_bank.g_macro*.u_sram.u_mem
+CLEAR_GATES = u_profile_bank.u_clock_gate.u_gate
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) the top's netlist. One
+# shell line.
+clear_session = mkdir -p $(3); rm -f $(3)/clear.log $(3)/clear_paths.tsv; \
+  for file in $(FLAT_SDC) $(FLAT_PART_VIEWS)/final.v $(4) $(FLAT_PART_VIEWS)/final_$(2).spef \
+    $(FLAT_TOP_VIEWS)/final_$(2).spef; do \
+    test -s $$file || { echo "FLAT-CLEAR FAIL $(1) $(2): $$file is missing"; exit 1; }; \
+  done; \
+  env $(call flat_inputs,$(1),$(2),$(3),$(4)) CLEAR_MACROS='$(CLEAR_MACROS)' CLEAR_GATES='$(CLEAR_GATES)' \
+    $(PNR_EXE) -threads $(BACKEND_CORES) -exit scripts/clear_timing.tcl > $(3)/clear.log 2>&1; \
+  grep -E '^(clear timing|FLAT-CLEAR)' $(3)/clear.log || tail -5 $(3)/clear.log
+
+.PHONY: clear-timing clear-timing-selftest
+clear-timing:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  out=$(FLAT)/clear-$$mode-$$corner; \
+	  ( $(call clear_session,$$mode,$$corner,$$out,$(FLAT_TOP_VIEWS)/final.v) ) || status=1; \
+	  grep -q "^FLAT-CLEAR PASS $$mode $$corner" $$out/clear.log || status=1; \
+	done; done; \
+	exit $$status
+
+# The check must fail on a copy of the top's netlist in which the profile
+# bank's request registers are cleared by the internal reset again, through
+# four delay cells: at the slow corner the clear then reaches the gate's
+# enable after the next edge
+CLEAR_TIMING_SELFTEST = $(FLAT)/clear_selftest
+clear-timing-selftest:
+	mkdir -p $(CLEAR_TIMING_SELFTEST)
+	awk -f scripts/drive_clear_pins.awk -v prefix=u_profile_bank.req_ -v 'source=\u_reset_sync.stage2 ' \
+	  -v stages=4 $(FLAT_TOP_VIEWS)/final.v > $(CLEAR_TIMING_SELFTEST)/late_clear.v
+	grep -q 'RESET_B(selftest_clear_4)' $(CLEAR_TIMING_SELFTEST)/late_clear.v
+	$(call clear_session,func,slow,$(CLEAR_TIMING_SELFTEST),$(CLEAR_TIMING_SELFTEST)/late_clear.v)
+	grep -Eq '^clear timing func slow: .* [1-9][0-9]* active clear pins' $(CLEAR_TIMING_SELFTEST)/clear.log
+	grep -q '^FLAT-CLEAR FAIL func slow' $(CLEAR_TIMING_SELFTEST)/clear.log
+
 -include flow/eco.mk
 -include flow/views11.mk
 -include flow/handoff11.mk

@@ -34,7 +34,7 @@ endif
 SIGNOFF20_CONFIGS = signoff/tieq_part_g14.toml signoff/tieq_top_g14.toml
 G14_OWN_CHECKS = handoff20 model-compare model-compare-shift lef-pins20 check-withdrawn \
   reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed20 flat-timing \
-  top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest assertions20-selftest macro-table20
+  clear-timing clear-timing-selftest top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest assertions20-selftest macro-table20
 
 .PHONY: signoff20 own-checks20 release20
 signoff20:

@@ -97,6 +97,8 @@ signoff_step routed_top signoff/tieq_top_g14.toml --only routing,antenna,slack,c
 step flat_timing "${G14[@]}" flat-timing
 step flat_timing_selftest "${G14[@]}" flat-timing-selftest
 step flat_clocks_selftest "${G14[@]}" flat-clocks-selftest
+step clear_timing "${G14[@]}" clear-timing
+step clear_timing_selftest "${G14[@]}" clear-timing-selftest
 
 # The top's views and pin table, and its timing model against its own timing
 step views_top "${G14[@]}" views-top
