@@ -121,9 +121,12 @@ testbench run or flow run that covers it. Bench runs are named by their
        stored profiles.
      - high
      - The sample-domain reset is synchronized on both edges; the bank keeps
-       its contents through a reset.
+       its contents through a reset. From release 2.0 no register that
+       reaches a bank macro's pin or the bank gate's enable has an
+       asynchronous clear (specification, Profile bank under the
+       sample-domain reset).
      - bench ``reset_smp`` (reset during a bank access and during a load,
-       bank read back)
+       bank read back); ``make TIEQ_RELEASE=2.0 clear-timing`` (release 2.0)
    * - R14
      - Two loads within REF_LATENCY restore the old epoch, so stale errors
        update the new taps.

@@ -1482,9 +1482,9 @@ load register at edge R+4 is written into both at R+5.
        T+10+2k for phase k of a load
    * - ``u_profile_bank.u_clock_gate``
      - the bank's sequencer
-     - as in release 1.2
+     - as in release 1.2, or the internal reset
      - from T-1 to T+27 for a load (T+19 in release 1.2), to T+3 for a bank
-       word read (T+2)
+       word read (T+2), and in every cycle of the internal reset
    * - ``u_lms.u_error_gate``
      - now also the error copies ``pair_error`` (52)
      - as in release 1.2
@@ -1504,3 +1504,22 @@ clk_smp edge. A register access in the first transfer after an AHB reset
 is taken at the fifth clk_smp edge after edge A when the first clk_smp
 edge comes 1.905 ns or more after edge A, and at the sixth otherwise. The
 handshake's rules, which count edges of each clock, are unchanged.
+
+Profile bank under the sample-domain reset
+------------------------------------------
+
+No register whose output reaches a bank macro's input pin or the enable of
+the bank's gate has an asynchronous clear: the bank's registers, and
+``seen_low``, ``ack``, ``active`` and ``req_fell`` of the handshake's sample
+side in ``tieq_ctrl``, which reach them through the sequencer's start
+strobes, are cleared synchronously, at edge e2+1. The bank's gate is open in
+every cycle of the internal reset, so that its registers take the clear.
+Those pins therefore change only after clock edges, on paths that the
+ordinary setup and hold checks time. Every other register of the top is
+cleared from edge e2 as before, and with ``test_mode`` high these are
+cleared at the first clk_smp edge after the pin falls.
+
+A bank access whose request is registered at edge e2 is made at edge e2+1,
+and a store cut by the reset has written phase k's word if its edge
+T+20+8k is e2+1 or earlier. A word holds its old or its new value, never a
+mix. Releases 1.0 to 1.2 clear these registers asynchronously from e2.

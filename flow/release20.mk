@@ -7,7 +7,7 @@
 G14_MAKE = $(MAKE) --no-print-directory TIEQ_RELEASE=2.0
 G14_SRC = build/g14/src
 G14_PATCHES = $(sort $(wildcard eco/*.patch)) lp/rtl.patch lp/tb.patch \
-  g14/rtl.patch g14/checks.patch g14/model.patch g14/tb.patch
+  g14/rtl.patch g14/checks.patch g14/model.patch g14/tb.patch g14/reset.patch
 G14_FROZEN = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh)
 
 # Patched copy: release 1.1's patches, release 1.2's, then release 2.0's
