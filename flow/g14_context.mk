@@ -32,7 +32,7 @@ override TOP_FILES = flow/tieq_top/config.mk flow/tieq_top_lp/config.mk flow/tie
 override TOP_BACKEND_CONFIG = flow/tieq_top_g14/backend.mk
 override TOP_CTS_FILES = flow/tieq_top/config.mk flow/tieq_top/backend.mk flow/scripts/top_cts.tcl \
   flow/tieq_top_lp/config.mk flow/tieq_top_lp/backend.mk flow/tieq_top_g14/config.mk flow/tieq_top_g14/backend.mk \
-  flow/scripts/top_cts_lp.tcl $(PART_INSERTION)
+  flow/scripts/top_cts_lp.tcl flow/scripts/top_cts_g14.tcl $(PART_INSERTION)
 
 # The partition's mean clock insertion at each corner, against which the
 # top's tree sets the partitions' clock pins
