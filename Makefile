@@ -544,6 +544,7 @@ flat-clocks-selftest:
 # (the specification, Sample-domain reset: the bank keeps its contents)
 CLEAR_MACROS = u_profile_bank.g_macro*.u_sram.u_mem
 CLEAR_GATES = u_profile_bank.u_clock_gate.u_gate
+CLEAR_RESET_SOURCE = u_reset_sync.stage2*/CLK
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) the top's netlist. One
 # shell line.
@@ -553,6 +554,7 @@ clear_session = mkdir -p $(3); rm -f $(3)/clear.log $(3)/clear_paths.tsv; \
     test -s $$file || { echo "FLAT-CLEAR FAIL $(1) $(2): $$file is missing"; exit 1; }; \
   done; \
   env $(call flat_inputs,$(1),$(2),$(3),$(4)) CLEAR_MACROS='$(CLEAR_MACROS)' CLEAR_GATES='$(CLEAR_GATES)' \
+    CLEAR_RESET_SOURCE='$(CLEAR_RESET_SOURCE)' \
     $(PNR_EXE) -threads $(BACKEND_CORES) -exit scripts/clear_timing.tcl > $(3)/clear.log 2>&1; \
   grep -E '^(clear timing|FLAT-CLEAR)' $(3)/clear.log || tail -5 $(3)/clear.log
 

@@ -60,6 +60,25 @@ foreach cell $cone {
 }
 puts "clear timing $mode $corner: [llength $macros] macros ([llength $macro_pins] input pins), [llength $gates] clock gates; [llength $cone] registers reach them, with [llength $active] active clear pins and $held held at 1"
 
+# The internal reset's ordinary paths, from the register that launches it
+# into the gates' enables and into the data inputs of those registers, which
+# a synchronous clear uses. The flat timing judges them; they are listed
+# here beside the clear.
+set reset_source [get_pins -quiet $::env(CLEAR_RESET_SOURCE)]
+if {[llength $reset_source] != 1} { fail_now "the reset's source $::env(CLEAR_RESET_SOURCE) matches [llength $reset_source] pins" }
+set cone_data [get_pins -quiet -of_objects $cone -filter "lib_pin_name == D"]
+foreach {check delay} {setup max hold min} {
+  foreach {kind pins} [list "the gates' enables" $gate_pins "the registers' data inputs" $cone_data] {
+    set paths [find_timing_paths -path_delay $delay -from $reset_source -to $pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts "clear timing $mode $corner: internal reset, $check into $kind [format %+.3f [get_property $path slack]] ns at [get_full_name [get_property $path endpoint]]"
+    } else {
+      puts "clear timing $mode $corner: internal reset, $check into $kind: no path"
+    }
+  }
+}
+
 set sta_preset_clear_arcs_enabled 1
 
 # Every active clear pin must be found on a path into the macros or gates,
