@@ -691,10 +691,10 @@ Clock arrival at the boundary
 
 The partition's tree is deeper, since it leads the history memories by
 0.85 ns, and the top's tree sets each partition's clock pin earlier to
-match (1.26 ns at the slow corner against 1.80 ns in release 1.2). The
+match (1.30 ns at the slow corner against 1.80 ns in release 1.2). The
 top's timing views carry the insertion from the ``clk_smp`` pin as
-clock-tree-path arcs; the block's registers see 2.94 to 3.28 ns at the
-slow corner (mean 3.04 ns) and 1.20 to 1.31 ns at the fast corner
+clock-tree-path arcs; the block's registers see 2.89 to 3.17 ns at the
+slow corner (mean 3.00 ns) and 1.21 to 1.32 ns at the fast corner
 (``make clock-tree20``, runs/clock_tree20.rst), against 2.76 to 3.14 ns and
 1.10 to 1.30 ns in release 1.2. The chip should balance the block's
 ``clk_smp`` pin against that mean register arrival, as for the earlier

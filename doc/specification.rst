@@ -1430,29 +1430,32 @@ and memory clocks and for the derate.
 The memories' clock cannot come earlier than about 0.85 ns at the slow
 corner: a single buffer driving all four ``B_CLK`` pins reached them at
 0.70 ns but broke the 150 ps slew limit at the far pair. The registers
-therefore sit at about 1.8 ns rather than the planned 1.4 ns. On the routed
-partition (runs/clock_tree20.rst, ``make clock-tree20``) the tree has 490
-cells in 8 to 12 levels and 94 mm of routed wire, against release 1.2's
-399 cells in 5 to 6 levels and 87 mm. The registers see 1.71 to 2.07 ns at
-the slow corner (mean 1.80 ns), the port registers 1.74 to 1.86 ns, and the
-memory clock pins 0.84 to 1.36 ns. Skew over the registers is 0.36 ns at
-slow and the largest sink slew 77 ps.
+therefore sit at about 1.75 ns rather than the planned 1.4 ns. On the
+routed partition (runs/clock_tree20.rst, ``make clock-tree20``) the tree has
+482 cells in 8 to 10 levels and 94 mm of routed wire, against release 1.2's
+399 cells in 5 to 6 levels and 87 mm. The registers see 1.66 to 1.86 ns at
+the slow corner (mean 1.75 ns), the port registers 1.66 to 1.83 ns, and the
+memory clock pins 0.87 to 1.22 ns. Skew over the registers is 0.21 ns at
+slow and the largest sink slew 75 ps.
 
 Top clock tree, release 2.0
 ---------------------------
 
 The top's tree is built as in release 1.2 against the partitions' new
 insertion, and the step after the tree delays each partition's clock pin
-until the partition's mean register arrival meets the top's register mean.
-With the deeper partition tree the partition clock pins now sit at 1.25 to
-1.27 ns at the slow corner (1.75 to 1.85 ns in release 1.2). The tree has
-689 cells in 27 to 34 levels from the port to a register and 88 mm of wire,
-with the top's registers at 3.04 ns mean at the slow corner, against
-release 1.2's 758 cells in 27 to 33 levels and 2.94 ns. The depth is that
-of the long trunk along the strip and the hub's local tree, as before. The
-top's paths into and out of the partitions close with the partitions'
-timing views in the first layout (setup +0.189 ns at the slow corner), so
-the depth does not limit them, and the distribution along the strip is
+until the partition's mean register arrival meets the top's register mean,
+leaving out a delay buffer that would move it further from that mean than
+it was (``flow/scripts/top_cts_g14.tcl``). With the deeper partition tree
+the partition clock pins now sit at 1.28 to 1.33 ns at the slow corner
+(1.75 to 1.85 ns in release 1.2), with no delay buffer, and the partitions'
+registers 0.05 ns (slow) and 0.06 ns (fast) after the top's. The tree has 748 cells in 30 to 38
+levels from the port to a register and 89 mm of wire, with the top's
+registers at 3.00 ns mean at the slow corner, against release 1.2's 758
+cells in 27 to 33 levels and 2.94 ns. The depth is that of the long trunk
+along the strip and the hub's local tree, as before. The top's paths into
+and out of the partitions close with the partitions' timing views (setup
++0.067 ns at the slow corner on the top's own worst path, inside the bank),
+so the depth does not limit them, and the distribution along the strip is
 kept.
 
 Gates and their open cycles, release 2.0
