@@ -684,7 +684,11 @@ loop takes 9 cycles and the profile load 4 (limits 11 and 5), as the
 interface description's Release 2.0 section lists. The handshake rules
 hold, but edge counts across the two clocks now depend on their phase,
 since two hclk periods no longer end on a clk_smp edge (specification,
-Release 2.0, Resets and the AHB handshake).
+Release 2.0, Resets and the AHB handshake). ``rst_smp_n`` keeps its rules;
+inside, the profile bank takes its clear synchronously, so that a bank
+access whose request is registered at the reset's edge e2 is made at edge
+e2+1 and a word holds its old or its new value (specification, Release
+2.0, Profile bank under the sample-domain reset).
 
 Clock arrival at the boundary
 -----------------------------
@@ -705,10 +709,10 @@ Power
 -----
 
 On the bench's workload at 175 MHz and the typical corner the block draws
-149.35 mW: 32.04 mW in each partition and 21.20 mW in the top's own cells
-(whole runs g14-part-1 and g14-top-1, runs/power.rst). Release 1.2 scaled
+149.18 mW: 32.04 mW in each partition and 21.03 mW in the top's own cells
+(whole runs g14-part-2 and g14-top-2, runs/power.rst). Release 1.2 scaled
 to 175 MHz would draw about 141.6 mW; the difference is in the tap and
-error copies and in the deeper partition tree. The static IR drop is 1.22%
+error copies and in the deeper partition tree. The static IR drop is 1.28%
 at the top and 0.41% in a partition, within 1.8% and 1.2%.
 
 Timing views
@@ -716,8 +720,8 @@ Timing views
 
 ``make model-compare`` passes at all three corners on release 2.0's views,
 with ``clk_smp`` at 5.714 ns in both sessions. At the slow corner the model
-gives 1.456 ns of setup on the lanes, 1.066 ns on the reference and
-0.770 ns on the output, against 1.621, 1.224 and 0.814 ns in the block's
-own timing; the differences on the lanes and reference are the
+gives 1.493 ns of setup on the lanes, 0.994 ns on the reference and
+0.880 ns on the output, against 1.677, 1.171 and 0.955 ns in the block's
+own timing (build of b392278); the differences on the lanes and reference are the
 reference-register derate that the comparison explains, as in earlier
 releases.

@@ -170,8 +170,11 @@ Release 2.0 at 175 MHz
 ======================
 
 Release 2.0 has no power goal. Its figures are from the whole sign-off runs
-of ``tieq_part_g14`` and ``tieq_top_g14`` on the build of commit 57d6794
-(runs/release20.rst), summed by ``make power-groups20``. The script now
+of ``tieq_part_g14`` on the build of commit 57d6794 and of ``tieq_top_g14``
+on the build of b392278, whose top clears the profile bank synchronously
+(runs g14-part-1 and g14-top-2, runs/release20.rst), summed by ``make
+power-groups20``; run g14-part-2 on the build of b392278 gave the
+partition's figures again. The script now
 also traces the clock through the delay cells (``sg13g2_dlygate4sd*``) that
 release 2.0's partition tree uses; release 1.2's figures above do not
 change with that, since its trees have none. Release 1.2's figures are at
@@ -239,22 +242,22 @@ partition and 141.6 mW at the top.
      - 1,774
      - 6.531
      - 1,775
-     - 7.257
+     - 7.415
    * - Clock tree (gates included)
      - 784
      - 4.070
-     - 808
-     - 4.202
+     - 773
+     - 4.101
    * - Buffers and inverters off the clock
      - 5,576
      - 7.459
-     - 5,452
-     - 8.371
+     - 5,892
+     - 8.244
    * - Other logic
      - 3,707
      - 1.163
-     - 3,739
-     - 1.355
+     - 3,794
+     - 1.254
    * - SRAMs
      - 6
      - 0.012
@@ -264,7 +267,7 @@ partition and 141.6 mW at the top.
      -
      - 19.236
      -
-     - 21.198
+     - 21.027
    * - Partitions
      - 4
      - 102.16
@@ -274,11 +277,13 @@ partition and 141.6 mW at the top.
      -
      - 121.4
      -
-     - 149.35
+     - 149.18
 
 A partition draws 2.2 mW more than release 1.2 scaled to 175 MHz. Most of
 it is in the 290 new flops (the 192 tap copies and the 52 error copies of
 the LMS, 4.4 mW behind gates in all against 3.8 mW scaled) and in the
 deeper tree (482 cells against 399, 6.33 mW against 5.83 mW scaled), whose
-delay stages lead the history memories. The top's own cells draw 21.2 mW
-against 22.4 mW scaled, and the block 149.35 mW against 141.6 mW scaled.
+delay stages lead the history memories. The top's own cells draw 21.0 mW
+against 22.4 mW scaled, and the block 149.18 mW against 141.6 mW scaled.
+The top's first release 2.0 layout, with the bank's asynchronous clear,
+drew 21.2 mW in its own cells and 149.35 mW in all (run g14-top-1).

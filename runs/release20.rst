@@ -208,3 +208,100 @@ modes, SPEF per corner, SDC per mode). Flat hold at the fast corner is
 Not run at this commit: ``make release12`` and ``make release11`` (see the
 README, Closed and open), the kit's extra-rule DRC decks at the top, and
 the sign-off's mutant check with run ``grade``'s rounding case of 7081fef.
+
+Synchronous clear of the profile bank
+=====================================
+
+``make clear-timing`` (runs/clear_timing20.rst) found that on the layout of
+40cb3d4 the sample-domain reset's asynchronous clear reached the bank
+gate's enable up to 2.0 ns after the next edge at the slow corner.
+``g14/reset.patch`` (commit b62bf63) clears the bank's registers and the
+handshake registers that reach it synchronously, and commit 1db6ce0 set two
+of the top's layout settings for release 2.0 (TopMetal1's routing reserve
+and the partitions' clock alignment; runs/clear_timing20.rst). The
+partition's sources and layout are unchanged.
+
+Whole runs
+----------
+
+Run g14-part-2 is ``signoff run signoff/tieq_part_g14.toml -j 8`` and
+g14-top-2 ``signoff run signoff/tieq_top_g14.toml -j 8 --record``, both on
+the build of b392278 (layout of 1db6ce0), started at 11:55 and 12:58 UTC on
+2026-12-26, beside a CI trial. Both passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq_part_g14: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top_g14: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tieq_part_g14 (g14-part-2)
+     - tieq_top_g14 (g14-top-2)
+     - tieq_top_g14 (g14-top-1)
+   * - Setup, hold at 5.714 ns, both modes, three corners
+     - +0.017 ns, +0.073 ns
+     - +0.110 ns, +0.118 ns
+     - +0.173 ns, +0.132 ns
+   * - Loop, load, throughput, first transfer after hresetn
+     - 9, 4, 1.0, 7 cycles
+     - 9, 4, 1.0, 7 cycles
+     - 9, 4, 1.0, 7 cycles
+   * - Power on the workload, typical corner
+     - 32.04 mW
+     - 149.18 mW
+     - 149.35 mW
+   * - Static IR drop
+     - 0.41%
+     - 1.28%
+     - 1.22%
+   * - Coverage, lines and branches
+     - 100%, 98.1%
+     - 99.7%, 99.3%
+     - 99.7%, 99.3%
+   * - Mutants
+     - 30 of 30, 19 of 20 in control logic
+     - 27 of 30, 17 of 20 in control logic
+     - 27 of 30, 18 of 20 in control logic
+   * - Cells (synthesis)
+     - 22,119
+     - 6,760
+     - 6,703
+
+The partition's figures equal g14-part-1's and its record check matched (18
+items), except that mutant 18 is now caught, by run ``grade``'s rounding
+case of 7081fef. g14-top-2 wrote the top's figures into runs/signoff.csv.
+
+Survivors of g14-top-2: 7, 23 and 28 (all), and 91 and 101 (control) are
+g14-top-1's 7, 23, 28, 91 and 103, with the arguments above. Mutant 109
+(control) is new: the profile bank's ``rd_done`` loses its synchronous
+clear. The register takes ``rd_wait && !rd_load`` at every edge of the
+bank's clock, which is open through the reset, and ``rd_wait`` is cleared
+at the reset's first edge, so ``rd_done`` is clear from the second. While
+it is still set the handshake's ``active`` has been cleared, so no
+acknowledge or read data follows from it, and the reset lasts at least 8
+cycles; no bench run can tell it from the design.
+
+Own checks on the build of b392278
+----------------------------------
+
+reset-x, reset-x-placed, eco-reset-x, reset-random (12 of 12), scan-shift,
+equiv, equiv-routed20, top-overflow20 (0, 0, 0) and its selftest,
+gate-cycles20 and its selftest, assertions20-selftest, macro-table20,
+check-withdrawn, flat-timing, clear-timing and clear-timing-selftest, and
+model-compare at three corners passed; handoff20, lef-pins20 and
+model-compare-shift run in the release run.
+
+.. code-block:: text
+
+   flat timing func slow: setup 0.067 ns, hold 0.329 ns
+   flat timing func fast: setup 1.851 ns, hold 0.075 ns
+   flat timing shift slow: setup 0.129 ns, hold 0.329 ns
+   flat timing shift fast: setup 3.392 ns, hold 0.075 ns
+   FLAT-CLEAR PASS func slow: no active clear reaches the macros or the gates: all 248 clear pins of the 248 registers are held at 1
+   MODEL-COMPARE lanes slow setup 1.677 1.493 184 explained
+
+CI trial on a clean clone of b392278 with an empty HOME: ``ci: 56 passed,
+0 failed`` in 31 minutes, beside the two whole runs.

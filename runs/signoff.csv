@@ -85,20 +85,20 @@ tieq_top_g14,bench_adapt_loop_cycles,9
 tieq_top_g14,bench_first_transfer_after_hresetn_cycles,7
 tieq_top_g14,bench_profile_load_cycles,4
 tieq_top_g14,bench_vectors_per_cycle,1
-tieq_top_g14,cell_area_um2,222313
+tieq_top_g14,cell_area_um2,224195
 tieq_top_g14,core_area_um2,6.67889e+06
 tieq_top_g14,die_area_um2,6.73382e+06
 tieq_top_g14,excepted_endpoints,3878
 tieq_top_g14,exceptions,13
-tieq_top_g14,hold_slack_ns,0.131658
+tieq_top_g14,hold_slack_ns,0.118393
 tieq_top_g14,max_delays_ns,5.714
 tieq_top_g14,multicycles,3
 tieq_top_g14,period_ns,5.714
-tieq_top_g14,power_mw,149.349
-tieq_top_g14,setup_slack_ns,0.172726
-tieq_top_g14,synth_cells,6703
-tieq_top_g14,timed_endpoints,11638
-tieq_top_g14,wire_length_um,3.56242e+06
+tieq_top_g14,power_mw,149.178
+tieq_top_g14,setup_slack_ns,0.109557
+tieq_top_g14,synth_cells,6760
+tieq_top_g14,timed_endpoints,11577
+tieq_top_g14,wire_length_um,3.59066e+06
 tieq_top_lp,bench_adapt_loop_cycles,8
 tieq_top_lp,bench_first_transfer_after_hresetn_cycles,8
 tieq_top_lp,bench_profile_load_cycles,3
