@@ -305,3 +305,64 @@ model-compare-shift run in the release run.
 
 CI trial on a clean clone of b392278 with an empty HOME: ``ci: 56 passed,
 0 failed`` in 31 minutes, beside the two whole runs.
+
+Release run
+-----------
+
+``make release20`` ran on a clean clone of commit 4929a82 with an empty
+build folder, started 2026-12-26 13:57:20 UTC and ended at 15:48 UTC (111
+minutes). Both levels were
+built from release 2.0's sources, then ``signoff run --release`` on each
+level and every own check.
+
+.. code-block:: text
+
+   release 2.0 of 4929a82, started 2026-12-26 13:57:20
+   SIGNOFF PASS tieq_part_g14: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tieq_top_g14: 31 passed; not applicable: frozen, rebuilt, faults
+   LEF-PINS PASS tieq_top: 318 pins, size 5802.72 by 1160.46, the same shapes on Metal3, Metal4, TopMetal2
+   flat timing func slow: setup 0.067 ns, hold 0.329 ns
+   flat timing func fast: setup 1.851 ns, hold 0.075 ns
+   FLAT-CLEAR PASS func slow: no active clear reaches the macros or the gates: all 248 clear pins of the 248 registers are held at 1
+   MODEL-COMPARE-SHIFT scan_inputs slow setup 25.4101 25.5457 -136 unexplained
+   MODEL-COMPARE-SHIFT FAIL slow: 1 checks with an unexplained difference over 50.0 ps or with paths missing or out of place
+   own checks of release 2.0 failed: model-compare-shift
+
+Both levels' figures equal those of g14-part-2 and g14-top-2, their
+``record`` checks passed against runs/signoff.csv, the survivors are the
+same, and both routed DEFs are byte for byte those of the main build of
+b392278. Every other own check passed in that run, clear-timing and its
+selftest among them (15 active clear pins, gate enable -2.423 ns, as it
+must fail).
+
+``model-compare-shift`` failed on the scan inputs' setup at the slow
+corner: the model keeps 136 ps less slack than the block (77 ps at the
+typical corner, 29 ps at fast). Both sides' worst path runs from
+``scan_in[9]`` on the west edge to the first register of ``u_part3``'s chain
+0 at the east end, and the model lumps the wire ahead of the input's first
+cell into the pin (685 fF, against 52 fF at ``scan_in[0]``), so the
+wrapper's driver takes 0.80 ns into it against 0.38 ns in the block. Commits
+d778421 and c12ca2b write that cause into
+``scripts/model_compare_shift_explained.txt`` for the slow and typical
+corners. In the same clone, pulled to c12ca2b, ``make TIEQ_RELEASE=2.0
+model-compare-shift`` passed at all three corners and then ``make
+own-checks20`` passed (below). ``make release20`` was not run again in one
+piece.
+
+Release 1.0's top, which the run builds for the comparison of the
+abstracts' pins, ended its stage's global routes 17, 9 and 3 tracks over;
+runs/top_lp_global_route.rst records 24, 25 and 33 for it. Release 1.0 was
+not signed off again here, so whether its layout still equals the released
+one is not known; the selftest that reads it still fails as it must.
+
+.. code-block:: text
+
+   MODEL-COMPARE-SHIFT scan_inputs slow setup 25.4101 25.5457 -136 explained
+   MODEL-COMPARE-SHIFT PASS slow
+   MODEL-COMPARE-SHIFT PASS typ
+   MODEL-COMPARE-SHIFT PASS fast
+   own checks of release 2.0 passed: handoff20 model-compare model-compare-shift lef-pins20 check-withdrawn reset-x reset-x-placed eco-reset-x reset-random scan-shift equiv equiv-routed20 flat-timing clear-timing clear-timing-selftest top-overflow20 top-overflow20-selftest gate-cycles20 gate-cycles20-selftest assertions20-selftest macro-table20
+
+The hand-off is in ``build/handoff20`` of that clone (GDS, LEF, DEF,
+netlists, the partition database, Liberty at three corners for both
+modes, SPEF per corner, SDC per mode).
